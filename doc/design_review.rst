@@ -1,0 +1,156 @@
+Geneseo-PSR design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+reading alone, and a second reading of the plan added four cases (S1 to S4).
+Each row gives the failing case as it was found, the fix that the
+specification now carries, and the bench run, model run or check that covers
+it. Bench runs are named by their plusargs, as in the testbench's own
+documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A store of ``BYPASS_DEPTH`` entries freed at A1 returns a credit ten
+       cycles after it is spent, so two clusters with one slice run at 8/10
+       of a row a cycle.
+     - serious
+     - Store of ``BYPASS_DEPTH + LINK_LOOP`` entries with one credit each,
+       the loop derived edge by edge (6 cycles), entries freed as the row
+       leaves P1.
+     - ``test=workload`` (rate 100 with one slice and west rows leading by
+       ``BYPASS_DEPTH``), link model
+   * - R2
+     - At depth 4 with one slice, four rows in P1 to M3 hold every entry,
+       the fifth waits for a west row that needs a credit, and nothing frees.
+     - serious
+     - Same sizing as R1, so the entries always exceed the rows between
+       the match and the read.
+     - link model at depth 4, ``test=workload``
+   * - R3
+     - A west row one cycle late lets its local row leave P1 with a stale
+       index and add the wrong ``nbr`` without an error.
+     - serious
+     - The store is a FIFO whose head is the next row needed, a row waits in
+       P1 until the head is valid, and the tag compare is an order check.
+     - ``test=west_timing`` (late by 1, 2 and 20), pipeline model
+   * - R4
+     - A lone reset at one end of a link leaves the sender with too few or
+       too many credits, which the pins cannot repair.
+     - serious
+     - Neighbors' core resets are asserted together (integration notes). A
+       west row that finds the store full is dropped and sets ``OVERFLOW``.
+     - ``test=reset_core``, link model with a lone reset
+   * - R5
+     - In reset ``stall_q`` is 1, so clock gates are shut, gated registers
+       with synchronous reset never reset, and valid bits start unknown.
+     - serious
+     - Every clock gate is held open during reset.
+     - four-state simulation after reset, gate-level runs from random starts
+   * - R6
+     - A stall with a row in A3 re-reads SRAM with the A2 address, so the
+       row merges the next row's running sum. East and write events would
+       repeat during a stall.
+     - serious
+     - While stalled the read address is the A3 row's. One-cycle events fire
+       only on advancing edges.
+     - ``test=stalls``, pipeline model
+   * - R7
+     - A read of a core register during a core reset waits forever, and a
+       toggle handshake reset on one side completes the next read with stale
+       data.
+     - serious
+     - Four-phase handshake that either reset returns to idle, the core
+       reset state synchronized into ``hclk``, reads complete at once while
+       the core is in reset.
+     - ``test=reset_ahb``, ``test=reset_core``
+   * - R8
+     - A chain's last cluster has no credited sink and a first cluster never
+       returns west credits, so splitting a line into chains stalls it.
+     - serious
+     - ``CHAIN`` marks first and last. A first cluster discards west rows
+       and returns their credits. The last cluster feeds a credited result
+       sink (integration notes).
+     - ``test=chain``
+   * - R9
+     - Absent operands of +0.0 turn -0.0 results into +0.0.
+     - minor
+     - Absent operands are -0.0.
+     - ``test=fp``
+   * - R10
+     - ``CTRL.ENABLE`` low did not stop traffic, so a slice count changed
+       mid-tile left a counter past its new last slice.
+     - minor
+     - Enable low stops intake, configuration is captured when enable rises
+       with the pipeline empty, and capture clears the arrival counters.
+     - ``test=config``
+   * - R11
+     - A credit counter cleared by reset has no credits, and the first east
+       row stalls forever.
+     - minor
+     - The sender's count resets to ``LINK_ENTRIES``.
+     - first east row of every run, ``test=credits``
+   * - R12
+     - ``loc_ready`` stays high in the first cycle of an asynchronous reset,
+       so a row is taken and lost.
+     - minor
+     - ``loc_ready`` is forced low directly by the core reset.
+     - ``test=reset_core``
+   * - R13
+     - Two upright SRAMs side by side need 16.7 um of an 11 um channel, and
+       an east column's bank faces away from its tile.
+     - serious
+     - Banks of one row stacked, east-column banks MY, channels about 14 um.
+     - floorplan check in CI (macro orientation, pin sides, channel widths)
+   * - R14
+     - The cell limits of 50,000 and 30,000 admit three times the
+       floorplan's tile.
+     - serious, no change
+     - The limits are ceilings at twice each estimate. The floorplan follows
+       the measured count.
+     - cell count of the first synthesis, in the specification (Sizes)
+   * - R15
+     - Tile power pins on M6 and top straps on M8 are both horizontal, so
+       they meet only by chance.
+     - minor
+     - The top joins each tile through M7 straps.
+     - grid and drop checks at both levels
+   * - S1
+     - Enable low was a stall condition, so accepted rows froze in the
+       pipeline, it never emptied, and the next configuration could not be
+       captured. A lone ``hresetn`` did the same.
+     - serious
+     - Enable is not a stall condition. It only holds ``loc_ready`` low, and
+       ready stays low after enable rises until the pipeline is empty and
+       the configuration is captured.
+     - ``test=config``, ``test=reset_ahb``
+   * - S2
+     - A cluster that is enabled after its upstream neighbor still acts on
+       a stale ``CHAIN.FIRST`` and discards the first west rows.
+     - serious
+     - While the core-side enable is low, west rows are parked under normal
+       credits. The discard applies only after the new ``CHAIN`` is
+       captured.
+     - ``test=chain``
+   * - S3
+     - Flushing products "at the smallest normal" has two readings, and
+       0x20000800 x 0x1FFFF000 gives 0x00800000 under one and zero under the
+       other.
+     - serious
+     - Results are rounded as IEEE binary32 with gradual underflow first,
+       then flushed only if still subnormal.
+     - ``test=fp``, the units' own vectors
+   * - S4
+     - The first AHB write after ``hresetn`` is lost while the synchronizer
+       still holds the slave in reset.
+     - serious
+     - The address-phase register is reset from the ``hresetn`` pin directly,
+       and the data phase waits until the internal reset has ended.
+     - ``test=reset_ahb``

@@ -1,0 +1,465 @@
+Geneseo-PSR specification
+=========================
+
+Geneseo-PSR is the split-K partial-sum reduction fabric of one compute
+cluster. Every core cycle it can merge one row of 32 binary32 partial sums
+(1,024 bits) as ``acc + (nbr + s * local)``. ``local`` is the row from the
+cluster's systolic array, ``s`` is that row's binary32 block scale, ``nbr`` is
+the finished row of the upstream (west) cluster and ``acc`` is the running sum
+of the output row, kept in SRAM. The fabric is built in ASAP7 and closes at
+1.0 GHz at the SS corner (0.63 V, 100 C).
+
+The fabric has two levels. The tile ``psr_tile`` is a logic-only partition
+that owns two columns of the row, and sixteen instances of it sit in the top
+``psr_top``. The top registers the ports, runs the merge control and the
+stall, holds sixteen SRAM banks and serves an AHB-Lite register port. Ports
+and registers are specified in the companion document, Geneseo-PSR interface.
+
+Arithmetic
+----------
+
+Each of the three operations (one multiply and two adds) is IEEE 754
+binary32 with round to nearest, ties to even, with these changes:
+
+* A subnormal input (exponent field 0, fraction non-zero) is taken as a zero
+  of the same sign.
+* A result is first rounded exactly as IEEE binary32 rounds it, with gradual
+  underflow on the grid of 2^-149. If the rounded value is subnormal, it is
+  replaced by a zero of the same sign. A value that rounds up to the
+  smallest normal number 0x00800000 is kept.
+* Every NaN result is the canonical quiet NaN 0x7FC00000. This covers NaN
+  inputs, ``inf * 0`` and ``inf - inf``.
+
+Overflow gives an infinity of the result's sign, and zeros follow IEEE
+(``x + (-x)`` is +0, ``(-0) + (-0)`` is -0, a zero product has the exclusive
+or of the signs).
+
+The rounding rule matters only for products. For example ``s`` = 0x20000800
+((1 + 2^-12) x 2^-63) and ``local`` = 0x1FFFF000 ((1 - 2^-12) x 2^-63) have
+the exact product (1 - 2^-24) x 2^-126. On the subnormal grid this is a tie
+between 0x007FFFFF and 0x00800000, which goes to the even 0x00800000, so the
+result is the smallest normal number. A multiplier that rounds to 24 bits with
+an unbounded exponent would find 1.11...1 x 2^-127 and flush it to zero, which
+is not our result. A sum below 2^-126 is always exact on that grid, because
+both operands are multiples of 2^-149, so for adds the rule is a plain flush.
+
+The order is fixed as ``acc + (nbr + s * local)``. An operand that is absent
+(``acc`` in the first slice, ``nbr`` when there is no west row) is -0.0, not
++0.0, because ``x + (-0.0)`` equals ``x`` for every ``x`` under round to
+nearest. With +0.0 a product of -0.0 would turn into +0.0.
+
+Rows, slots and slices
+----------------------
+
+Column ``c`` (0 to 31) of a row occupies bits ``32c+31:32c`` of every data bus.
+Tile ``i`` owns columns ``2i`` and ``2i+1``, that is bits ``64i+63:64i``.
+
+Up to four output tiles of 32 x 32 are in flight, one per slot. The AHB
+register ``SLICES[t]`` gives the number of K slices that this cluster
+contributes to slot ``t`` (1 to 512). The systolic array delivers slice 0 of a
+slot as rows 0 to 31 in order, then slice 1, and so on. Rows of different
+slots may interleave in any way.
+
+The local tag is ``{kslice[8:0], slot[1:0], row[4:0]}`` and the west and east
+tags are ``{slot[1:0], row[4:0]}``. Each slot has an arrival counter that holds
+the expected slice and row. The slot field of a local tag selects the counter,
+and the counter, not the tag, decides the merge. The counter steps through
+rows 0 to 31 and then to the next slice. After row 31 of slice
+``SLICES[t] - 1`` it returns to slice 0 row 0, so the next output tile of the
+slot can follow at once.
+
+Merge rules
+-----------
+
+For local row ``r`` of slice ``k`` in slot ``t`` (as the counter gives them):
+
+* ``acc`` is -0.0 when ``k`` is 0, and otherwise the running sum read from
+  SRAM word ``{t, r}``.
+* ``nbr`` is the west row at the head of the bypass store when ``k`` is the
+  last slice and ``CHAIN.FIRST`` is 0. Otherwise it is -0.0.
+* When ``k`` is not the last slice, the result is written back to word
+  ``{t, r}``. When it is the last slice, the result is sent on the east port
+  with tag ``{t, r}``.
+
+With ``SLICES[t]`` = 1 the only slice is both first and last, so the row is
+``-0.0 + (nbr + s * local)`` and goes east, and the SRAM is not used.
+
+So each cluster accumulates its own slices and adds its upstream neighbor's
+finished row once, at its last slice. West rows must arrive in the order of
+this cluster's last-slice local rows. The store is a FIFO and its head is
+always the row that the next such local row needs. A west row that arrives
+before its local row is parked there.
+
+Pipeline
+--------
+
+The row pipeline has thirteen register stages and runs in lockstep. One stall
+register holds all of them at once, and there are no skid buffers.
+
+======== ====== ==========================================================
+stage    level  work
+======== ====== ==========================================================
+P0       top    local port register; arrival counter lookup, first and
+                last slice, ``nbr`` select, local tag check
+P1       tile   operands of two columns, scale and merge tag; the bypass
+                store head is read as the row leaves P1; west tag check
+M1 to M3 tile   ``s * local``, two lanes; ``nbr`` carried along
+A1 to A3 tile   ``nbr + product``; SRAM read address issued from A2
+B1       tile   sum and ``acc`` registered (SRAM read data, or -0.0)
+B2, B3   tile   ``acc + sum``
+R        tile   result register, also the SRAM write data
+E        top    east port register, or the SRAM write
+======== ====== ==========================================================
+
+A row taken by the local port at edge 0 is in P0 after that edge and in the
+east port register after edge 12, and the downstream cluster samples it at
+edge 13. A write-back is done at edge 12. The merge latency is therefore 13
+cycles, within the 14 that the neighbors' credit loops allow. The tile holds
+the arithmetic pipeline, and the top keeps its own copy of the merge tag
+(valid, slot, row, first, last, ``nbr`` select) beside it for the SRAM
+addresses and the east tag, because all sixteen banks share one address.
+
+The SRAM read data is registered at B1. The read is clocked at the edge
+before, so its address is that of the row in A2 while the pipeline advances.
+The read clock is not gated, and during a stall the read address is that of
+the row in A3, so the edge that finally moves that row into B1 reads its own
+word again. This is safe, because the next write to the same word belongs to
+the next slice of that row, at least 32 rows later.
+
+Flow control and the stall
+--------------------------
+
+The register ``stall_q`` in the top holds every pipeline enable in all sixteen
+tiles, and the top's own pipeline registers, on the next edge. It may be
+replicated as equal registers fed by the same logic. Because the register
+adds a cycle, every condition is computed for the rows that will stand in the
+guarded stages in the next cycle:
+
+* ``next_p1`` is the row in P1 when ``stall_q`` is 1, else the row in P0.
+  The stall is asserted if ``next_p1`` needs ``nbr`` and the store will hold
+  no unread row next cycle (entries now, plus the west row being written,
+  minus the head being read).
+* ``next_r`` is the row in R when ``stall_q`` is 1, else the row in B3. The
+  stall is asserted if ``next_r`` goes east and the east credit count will be
+  zero next cycle (count now, plus a credit registered now, minus one if a row
+  is sent now).
+* The stall is asserted while the core is in reset.
+
+The local port's ready is registered beside the stall and is low when the
+stall will be asserted or when intake is off (see Configuration). The core
+reset also forces ``loc_ready`` low directly, because it asserts
+asynchronously and the registered value would otherwise stay high for the
+first reset cycle. A row is taken at an edge where ``loc_valid`` and
+``loc_ready`` are both high.
+
+The west port register and the bypass store never stall, so a west row is
+always taken while credits allow it. Every one-cycle event (``east_valid``,
+the SRAM write, the credit pulse, counter steps) fires only on an edge where
+the pipeline advances. During reset every clock gate is held open, so that
+the synchronous resets of gated registers take effect.
+
+The fabric sustains one local row per cycle while west rows lead their local
+rows by no more than ``BYPASS_DEPTH`` rows and east credits are available.
+
+Link and bypass store
+---------------------
+
+The west link and the east link carry rows with credits in units of rows.
+Both ends of a link are instances of this design. The store of each tile
+holds ``LINK_ENTRIES`` entries of 64 bits, and the top holds the tags, the
+write and read pointers and the count. Rows that lead their local rows park
+up to ``BYPASS_DEPTH`` deep, and the rows in flight around the credit loop
+need entries of their own, so
+
+    ``LINK_ENTRIES = BYPASS_DEPTH + LINK_LOOP``
+
+where ``LINK_LOOP`` is the credit round trip in cycles. We count it from the
+edge at which the sender spends a credit to the first edge at which the same
+credit can be spent again, for a west row that arrives just in time:
+
+===== =====================================================================
+edge  event
+===== =====================================================================
+t     the sender loads its east port register and its count drops by one
+t+1   the receiver's west port register takes the row
+t+2   the row is written into the store (its local row leaves P0 at this
+      edge, since the stall logic counted the row being written)
+t+3   the local row leaves P1 and reads the entry, which is freed, and the
+      receiver's ``west_credit`` register is set
+t+4   the sender's credit input register takes the pulse
+t+5   the sender's count rises by one, and ``stall_q``, computed in the
+      cycle before from the registered pulse, is 0
+t+6   the sender loads its east port register again with the same credit
+===== =====================================================================
+
+So ``LINK_LOOP`` is 6 and, with the planned ``BYPASS_DEPTH`` of 8,
+``LINK_ENTRIES`` is 14. Both live in ``rtl/psr_pkg.sv``, and the top
+instantiates the tile with no parameter override.
+
+The sender's count resets to ``LINK_ENTRIES`` available credits. An entry is
+freed, and its credit returned as a one-cycle pulse on ``west_credit``, only
+when the row that reads it advances out of P1 (or when it is discarded, see
+Chain position). At most one entry is freed in a cycle.
+
+A west row that finds every entry holding an unread row is dropped and sets
+the sticky ``OVERFLOW`` error. A row that arrives in the cycle in which an
+entry is freed takes that entry, so it is not an overflow. With matching
+credits overflow cannot happen. It is the defined outcome of a lone core reset
+of the sender, whose count returns to ``LINK_ENTRIES`` while the receiver
+still holds rows. A lone reset of the receiver empties its store while the
+sender still misses the credits of the rows that were there, so the link runs
+with fewer credits or stops. The cores of neighboring clusters must therefore
+be reset together, and the integration notes say so. A credit pulse that
+would take the count above ``LINK_ENTRIES`` is ignored and sets the sticky
+``CREDIT`` error.
+
+West rows that arrive while the core is in reset are discarded and return no
+credit, because the sender is in reset too.
+
+Chain position
+--------------
+
+Clusters sit in a line, and a chain of clusters may end anywhere in it. The
+register ``CHAIN`` has two bits. ``FIRST`` marks the first cluster of a chain,
+which adds no west rows: its last-slice rows take -0.0 as ``nbr``. ``LAST``
+marks the last cluster, whose east port feeds a result sink that returns
+credits as a receiver does. ``LAST`` changes nothing inside the fabric and is
+kept for software.
+
+A cluster that runs with ``FIRST`` set still takes any west row that arrives
+into its store, and then discards the head, one row a cycle, returning its
+credit and setting the sticky ``WEST_UNEXPECTED`` error. The discard applies
+only while the fabric is running with the captured ``FIRST`` (see
+Configuration). While the core-side enable is low, west rows are parked under
+normal credits, so that a cluster that is enabled after its upstream neighbor
+keeps the rows that arrive early.
+
+Configuration and enable
+------------------------
+
+``CTRL``, ``CHAIN`` and ``SLICES[0..3]`` live in the AHB clock domain
+(``hclk``). ``CHAIN`` and ``SLICES`` can be written only while
+``CTRL.ENABLE`` is 0. ``CTRL.ENABLE`` reaches the core through a two-flop
+synchronizer. The core side is running while its captured enable is set:
+
+* When the synchronized enable is 1, the fabric is not running and the
+  pipeline is empty (no valid row in P0 to R), the core captures ``CHAIN``
+  and ``SLICES``, clears the arrival counters and the sticky errors, and
+  starts running at that edge.
+* When the synchronized enable is 0, the fabric stops running at the next
+  edge.
+
+Intake follows the running state. ``loc_ready`` is low while the fabric is not
+running, but rows already taken go on to the east port or the SRAM, so the
+pipeline drains and the next configuration can be captured. ``CTRL.ENABLE``
+is not a stall condition. A lone ``hresetn`` clears ``CTRL.ENABLE`` and has
+the same effect as a disable.
+
+The captured values are held data of a qualified crossing: they were written
+at least one AHB transfer before ``CTRL.ENABLE`` was set and cannot change
+while it is set.
+
+Errors and counters
+-------------------
+
+The sticky errors are cleared by a core reset and at each configuration
+capture, and read in ``STATUS``.
+
+=============== ============================================================
+error           set when
+=============== ============================================================
+ORDER           a local tag differs from its slot's arrival counter, or
+                the head of the store holds a west tag that differs from
+                the ``{slot, row}`` of the local row that merges it
+OVERFLOW        a west row was dropped because the store was full
+WEST_UNEXPECTED a west row was discarded because ``CHAIN.FIRST`` is set
+CREDIT          an east credit arrived while the count was at
+                ``LINK_ENTRIES``
+=============== ============================================================
+
+In every case the fabric goes on. The arrival counter keeps control of the
+slice and row, and the head of the store is merged whatever its tag.
+
+Five 32-bit counters run in the core clock. They wrap at 2^32 and are cleared
+only by a core reset.
+
+================== ==========================================================
+counter            counts
+================== ==========================================================
+MERGE_COUNT        rows that leave stage E (write-backs and east rows)
+STALL_COUNT        cycles with ``stall_q`` set, outside reset
+WEST_COUNT         west rows taken by the west port register, outside reset
+EAST_COUNT         rows sent on the east port
+ORDER_COUNT        mismatched tags (a row with both a wrong local tag and a
+                   wrong west tag counts two)
+================== ==========================================================
+
+Resets
+------
+
+Both resets assert asynchronously and are released through a two-flop reset
+synchronizer in the clock that they serve. Every other register uses a
+synchronous reset or none, because the ASAP7 scan flop has no asynchronous
+reset. Both clocks must run while either reset is asserted.
+
+The core reset ``rst_n`` alone clears the row pipeline's valid bits, the west
+port register, the store pointers and count, the arrival counters, the east
+credit count (to ``LINK_ENTRIES``), the credit pulse, the running state and
+captured configuration, the sticky errors, the counters and the core side of
+the read handshake. ``loc_ready`` goes low at once. On the AHB side
+``STATUS.CORE_RESET`` is set through a synchronizer, and while it is set a
+read of a core-side register completes at once with the values given in the
+interface document, so the bus never waits on a core that is held in reset.
+The AHB registers keep their values, and if ``CTRL.ENABLE`` is still set the
+core captures the configuration again once it leaves reset.
+
+The AHB reset ``hresetn`` alone returns the AHB registers to their reset
+values (so ``CTRL.ENABLE`` falls and the core drains and stops), and the AHB
+side of the read handshake to idle. The core keeps its counters, errors and
+store.
+
+The minimum lengths are set by what each reset must clear:
+
+* ``rst_n`` must be low for at least 16 cycles of ``clk``. The core needs
+  four edges (two synchronizer stages, the reset distribution register and
+  one edge of reset). The AHB side needs three ``hclk`` edges to register
+  ``CORE_RESET`` and end a pending read, which is up to 8 ns with an unknown
+  phase. 16 ns covers both with a factor of two.
+* ``hresetn`` must be low for at least 4 cycles of ``hclk``. The AHB side
+  needs two synchronizer edges, and the core side must see the request of the
+  handshake low and drop its acknowledge (three core edges) before the AHB
+  side can start a new read.
+
+AHB-Lite releases ``hresetn`` synchronously to ``hclk``. The address-phase
+register of the AHB slave is therefore reset from the ``hresetn`` pin
+directly, as a synchronous reset, and not from the synchronizer's output. A
+transfer whose address phase ends in the first cycle after the release is
+captured. Its data phase is held with ``ahb_readyout`` low until the internal
+reset has ended, and then completed. Without this the first write after a
+reset would be lost, because a slave cannot refuse an address phase.
+
+Clocks and crossings
+--------------------
+
+``clk`` is the core clock, 1.0 GHz in mode ``func`` and 100 MHz in mode
+``shift``. ``hclk`` is the fabric clock of the AHB port, 500 MHz in ``func``,
+asynchronous to ``clk``, and 100 MHz in ``shift``. The crossings are:
+
+=================== ============ ===========================================
+signal              scheme       notes
+=================== ============ ===========================================
+CTRL.ENABLE         synchronizer two flops into ``clk``
+CHAIN, SLICES       qualified    captured when the synchronized enable rises
+read request        synchronizer level of a four-phase handshake into ``clk``
+read select         qualified    held by the AHB side while the request is up
+read acknowledge    synchronizer level back into ``hclk``
+read data           qualified    held by the core while the acknowledge is up
+core reset state    synchronizer into ``hclk``, for ``STATUS.CORE_RESET``
+``rst_n``           reset        synchronizer in ``clk``
+``hresetn``         reset        synchronizer in ``hclk``
+=================== ============ ===========================================
+
+Every crossing path is bounded to 1.0 ns by the specification's limit.
+
+Memories
+--------
+
+Sixteen ``fakeregfile_128x64`` macros (1R1W, 8.36 x 33.6 um, pins on M4 at the
+west edge) form sixteen banks. Bank ``i`` holds columns ``2i`` and ``2i+1`` of
+the running sums and serves tile ``i`` only. Word ``{slot, row}`` gives four
+slots of 32 rows. Both clock pins take ``clk``, and writes are full words. A
+read and a write of the same word in one cycle cannot happen, because slice
+``k+1`` of a row comes at least 32 rows after slice ``k``. The kit's Liberty
+view is typical only, so sign-off derates it by 10% and every figure that
+rests on it is an estimate. Its read data is 218 ps after the clock, and its
+setup and hold are 50 ps. The kit's model has other port names than the
+macro, so the project keeps its own behavioral model of the real ports, behind
+the wrapper ``psr_sram``.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flop (``SDFH``), except the reset synchronizers,
+whose first stage has an asynchronous reset that no scan flop offers.
+``test_mode`` bypasses the reset synchronizers. Every clock gate is an
+instance of the wrapper ``psr_clock_gate`` around the kit's ICG, and takes
+``scan_en`` on its test enable. Both levels declare their scan ports in the
+RTL, with the outputs tied low until the chains are stitched by location
+after the first global placement. Chains are balanced, ``hclk`` registers are
+on chains of their own, and no chain ends on a synchronizer's first stage. In
+mode ``shift`` both ``scan_en`` and ``test_mode`` are 1.
+
+Sizes
+-----
+
+The bypass depth is ``BYPASS_DEPTH`` in ``rtl/psr_pkg.sv``, planned at 8 and
+allowed from 4 to 16. It is set from the first synthesis, to come nearest
+25,000 cells per tile.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.3 to 1 with its long side east to west. The
+local port is on the south edge, the west input on the west edge and the east
+output on the east edge. AHB, clocks, resets and scan are on the north edge.
+
+Tiles sit in two rows of eight. Tile column ``c`` (0 to 7, west to east)
+holds tile ``2c`` in the lower row and tile ``2c+1`` in the upper row, so the
+local row's columns run west to east along the south edge in order. Between
+the rows runs the spine, which holds the top's logic. Every tile's row
+datapath pins are on the edge that faces the spine, and its SRAM pins on the
+side that faces its bank. The lower row is placed R0 and the upper row MX.
+
+The SRAMs stand upright in the four channels between tile columns ``2p`` and
+``2p+1``. In each channel the two banks of one row are stacked, the nearer one
+against the spine. The bank of the west column is placed R0 and that of the
+east column MY, so every bank's pins face its own tile, and the tiles of the
+east column are mirrored (MY, and R180 in the upper row). The other three
+channels are plain and at most 12 um wide. The clocks come down the middle
+plain channel.
+
+Tiles route on M1 to M6 with power pins on M6. The top routes signals on M1
+to M7 and keeps M8 and M9 for its power mesh. M6 and M8 are both horizontal,
+so the top joins each tile through M7 straps, counted against the M7 tracks of
+the local port and the north-edge signals over the tiles. The static drop
+limit of 3% per rail is shared as 1% for the tile and 2% for the top, with
+5 mW for each SRAM.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge, runs down the middle plain
+channel to the spine and spreads along it, with one tap for each tile column
+pair that drives both tiles' clock pins, the spine registers there and the
+SRAMs. The insertion budget is 250 ps inside a tile and about 300 ps in the
+top, within the cap of 595 ps. The top's own registers are balanced to the
+tiles' mean arrival, so that skew is within 100 ps over every flop of every
+instance.
+
+Timing budgets
+--------------
+
+The port budgets of the top are the specification's (350 ps on the local
+port, 550 ps on west and east, 800 ps on AHB-Lite, each against the mean clock
+arrival, with a ``BUFx2_ASAP7_75t_L`` driver and 5 fF on every port). The
+tile's budgets follow from the top's paths into and out of it:
+
+=========================== ============= =====================================
+tile port                   budget        reason
+=========================== ============= =====================================
+inputs from spine registers 450 ps input  clock to output and up to 250 um of
+                                          buffered wire in the top
+``acc_data``                300 ps input  218 ps SRAM read plus 10% derate
+                                          and the short wire from the bank
+``result``                  500 ps output up to 400 um to the east port
+                                          register
+=========================== ============= =====================================
+
+Verification
+------------
+
+A self-checking testbench of ``psr_top`` checks the east rows, the flags and
+the counters against the reference model, with models of the upstream
+sender and the downstream receiver that have this design's own credit
+latency. Its runs, each named by its plusargs, are listed in the testbench's
+own documentation, together with the review findings that each covers.
