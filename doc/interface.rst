@@ -133,7 +133,8 @@ Bits not listed are reserved, read as 0 and must be written as 0.
 the core's captured enable. ``IDLE`` is 1 when no row is in P0 to R. The four
 error bits are the sticky errors of the specification (Errors and counters),
 cleared by a core reset and at each configuration capture. The counters are
-described there as well. ``PARAMS`` reads 0x00060E08 with the planned sizes.
+described there as well. ``PARAMS`` reads 0x00061610 with the chosen sizes (``BYPASS_DEPTH`` 16,
+``LINK_ENTRIES`` 22, ``LINK_LOOP`` 6).
 
 Where requests meet
 -------------------
@@ -178,20 +179,21 @@ port                dir   width  function
 ``stall``           in    1      ``stall_q``: hold the row pipeline
 ``in_valid``        in    1      P0 holds a row
 ``in_first``        in    1      first slice: ``acc`` is -0.0
-``in_last``         in    1      last slice
 ``in_nbr``          in    1      take ``nbr`` from the store head, else -0.0
 ``in_scale``        in    32     block scale
 ``in_local``        in    64     the tile's two columns of the local row
 ``west_write``      in    1      write ``west_data`` into entry ``west_index``
-``west_index``      in    4      store entry to write
+``west_index``      in    5      store entry to write
 ``west_data``       in    64     the tile's two columns of the west row
-``nbr_index``       in    4      store head, read as the row leaves P1
+``nbr_index``       in    5      store head for the row entering P1, taken
+                                 with it and read as the row leaves P1
 ``acc_data``        in    64     SRAM read data of the tile's bank
 ``result``          out   64     R stage, SRAM write data and east data
 ``scan_en``         in    1      scan shift enable, test enable of the gates
-``test_mode``       in    1      test mode
 ``scan_in``         in    1      scan chain input
 ``scan_out``        out   1      scan chain output
 =================== ===== ====== ===============================================
 
-The index widths are ``LINK_INDEX_BITS``, 4 with the planned sizes.
+The index widths are ``LINK_INDEX_BITS``, 5 with the chosen sizes. The tile
+needs neither the last-slice flag nor ``test_mode``, because the top steers
+write-backs and east rows and holds every reset synchronizer.

@@ -101,8 +101,9 @@ stage    level  work
 ======== ====== ==========================================================
 P0       top    local port register; arrival counter lookup, first and
                 last slice, ``nbr`` select, local tag check
-P1       tile   operands of two columns, scale and merge tag; the bypass
-                store head is read as the row leaves P1; west tag check
+P1       tile   operands of two columns, scale, merge tag and the index of
+                the store head; the head is read as the row leaves P1;
+                west tag check
 M1 to M3 tile   ``s * local``, two lanes; ``nbr`` carried along
 A1 to A3 tile   ``nbr + product``; SRAM read address issued from A2
 B1       tile   sum and ``acc`` registered (SRAM read data, or -0.0)
@@ -118,6 +119,12 @@ cycles, within the 14 that the neighbors' credit loops allow. The tile holds
 the arithmetic pipeline, and the top keeps its own copy of the merge tag
 (valid, slot, row, first, last, ``nbr`` select) beside it for the SRAM
 addresses and the east tag, because all sixteen banks share one address.
+
+The top sends each row into P1 with the index of the store entry that will be
+the head while the row is in P1. That is the read pointer, plus one when the
+row leaving P1 at the same edge reads the current head. The tile holds the
+index one-hot in P1, so that the read of the store as the row leaves P1 starts
+from a local register rather than from a decode across the spine.
 
 The SRAM read data is registered at B1. The read is clocked at the edge
 before, so its address is that of the row in A2 while the pipeline advances.
@@ -192,8 +199,8 @@ t+5   the sender's count rises by one, and ``stall_q``, computed in the
 t+6   the sender loads its east port register again with the same credit
 ===== =====================================================================
 
-So ``LINK_LOOP`` is 6 and, with the planned ``BYPASS_DEPTH`` of 8,
-``LINK_ENTRIES`` is 14. Both live in ``rtl/psr_pkg.sv``, and the top
+So ``LINK_LOOP`` is 6 and, with the chosen ``BYPASS_DEPTH`` of 16 (see Sizes),
+``LINK_ENTRIES`` is 22. Both live in ``rtl/psr_pkg.sv``, and the top
 instantiates the tile with no parameter override.
 
 The sender's count resets to ``LINK_ENTRIES`` available credits. An entry is
@@ -393,8 +400,15 @@ Sizes
 -----
 
 The bypass depth is ``BYPASS_DEPTH`` in ``rtl/psr_pkg.sv``, planned at 8 and
-allowed from 4 to 16. It is set from the first synthesis, to come nearest
-25,000 cells per tile.
+allowed from 4 to 16, and set from the first synthesis to come nearest 25,000
+cells per tile. A trial synthesis of the tile at depth 8 gave about 11,000
+cells, 2,254 of them registers. Each entry of depth adds 64 flops and a share
+of the read select in every tile, about 100 cells, so even the largest depth
+stays far below 25,000. We therefore set ``BYPASS_DEPTH`` to 16, the nearest
+allowed value, which also gives the most room for west rows that lead, and
+correct the planned tile size to the measured count instead of padding the
+tile. The figures of the flow's own synthesis are recorded in the run
+records.
 
 Floorplan
 ---------

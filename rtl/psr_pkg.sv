@@ -4,7 +4,7 @@ package psr_pkg;
   // Bypass depth and link store
   // LINK_LOOP is the credit round trip in core cycles, derived in the
   // specification (Link and bypass store). Both ends of a link are this design.
-  localparam int BYPASS_DEPTH = 8;
+  localparam int BYPASS_DEPTH = 16;
   localparam int LINK_LOOP = 6;
   localparam int LINK_ENTRIES = BYPASS_DEPTH + LINK_LOOP;
   localparam int LINK_INDEX_BITS = $clog2(LINK_ENTRIES);

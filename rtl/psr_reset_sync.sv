@@ -1,0 +1,28 @@
+// Reset synchronizer with asynchronous assert and synchronized release
+module psr_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  // Release stages
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // Test bypass
+  // In test mode the pin drives the reset directly, so that the scan flops
+  // behind it see a reset that the tester controls.
+  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+
+endmodule

@@ -1,0 +1,25 @@
+// Running-sum bank, one fakeregfile_128x64 macro
+module psr_sram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Every write is a full word, so the mask is tied to all ones.
+  fakeregfile_128x64 u_macro (
+    .rclk(clk),
+    .wclk(clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}}),
+    .rdata_out(read_data)
+  );
+
+endmodule
