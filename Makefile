@@ -1,0 +1,7 @@
+# Geneseo-PSR build; the tools are named in tools/tools.mk
+
+.DEFAULT_GOAL := tile-place
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/Makefile.inc

@@ -1,0 +1,30 @@
+# Abstract of a hardened level for its parent: LEF, and Liberty of the loaded corner
+
+source flow/lib/util.tcl
+source flow/lib/load.tcl
+
+read_db $build/2_place.odb
+source $platform/setRC.tcl
+
+# The views are timed without the port drivers, because write_timing_model
+# would count the clock port's driver into every arc.
+set views $build/abstract
+file mkdir $views
+foreach sdc [glob constraints/$design.*.sdc] {
+    set in [open $sdc]
+    set out [open $views/[file tail $sdc] w]
+    foreach line [split [read $in] \n] {
+        if {![string match "set_driving_cell *" [string trim $line]]} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+}
+read_sdc $views/[file tail $sdc_func]
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}

@@ -1,0 +1,82 @@
+# psr_tile floorplan: die, rows, taps, power grid, pins and scan flops
+
+source flow/lib/util.tcl
+source flow/lib/load.tcl
+source flow/lib/scan.tcl
+
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# Die from the cell area once every flop is a scan flop, with room for
+# the buffers that repair and the clock tree add, in a tall tile.
+# The taps follow from the row count, so the size is worked out twice.
+set cell_area [scan_cell_area]
+set tap [[ord::get_db] findMaster $tap_cell]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [expr {double([$tap getHeight]) / $dbu}]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set core_width 0.0
+set core_height 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set rows [expr {$core_height / $row_height}]
+    set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
+    set core_area [expr {($cell_area * (1 + $repair_allowance) + $taps * $tap_area) / $target_utilization}]
+    set core_width [expr {sqrt($core_area / $height_over_width)}]
+    set core_height [expr {$core_width * $height_over_width}]
+}
+set die_width [expr {$width_step * round(($core_width + 2 * $core_margin) / $width_step)}]
+set die_height [expr {$height_step * round(($core_height + 2 * $core_margin) / $height_step)}]
+puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um" $cell_area $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Taps, also as end caps of every row
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+source flow/psr_tile/pdn.tcl
+
+# SRAM read data on the east edge, each bit facing its pin on the bank.
+# The bank stands beside the tile with its top edge level with the tile's
+# north edge, and its read data pins lie 0.144 um apart from its bottom up.
+set bank_bottom [expr {$die_height - $bank_height}]
+for {set bit 0} {$bit < 64} {incr bit} {
+    place_pin -pin_name "acc_data\[$bit\]" -layer $bank_layer -pin_size {0.24 0.024} \
+        -location [list $die_width [expr {$bank_bottom + $bank_first_pin + $bit * $bank_pin_pitch}]] \
+        -force_to_die_boundary
+}
+
+# Clock in the middle of the north edge, above the middle of the tree
+place_pin -pin_name clk -layer $spine_layer -pin_size {0.024 0.24} \
+    -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+
+# Every other pin on the north edge, which faces the spine, clear of the
+# power stripes on the same layer, so that each pin drops straight into the core
+set spine_ports [lsearch -all -inline -not -exact [get_ports $spine_pins] [get_ports clk]]
+set_io_pin_constraint -region top:* -pin_names $spine_ports
+set exclusions {}
+foreach supply {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $spine_layer} {
+                set left [expr {double([$box xMin]) / $dbu - 0.05}]
+                set right [expr {double([$box xMax]) / $dbu + 0.05}]
+                lappend exclusions -exclude [format "top:%.3f-%.3f" $left $right]
+            }
+        }
+    }
+}
+place_pins -hor_layers $bank_layer -ver_layers $spine_layer -corner_avoidance 1.0 \
+    -min_distance 2 -min_distance_in_tracks {*}$exclusions
+
+scan_swap scan_en
+
+report_cells
+save_stage 1_floorplan

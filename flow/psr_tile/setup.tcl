@@ -1,0 +1,55 @@
+# psr_tile implementation settings
+
+set design psr_tile
+set netlist $build/synth/psr_tile.v
+set sdc_func constraints/psr_tile.func.sdc
+set sdc_shift constraints/psr_tile.shift.sdc
+
+# Libraries
+# Synthesis maps to LVT and RVT. SLVT is left out until a path needs it,
+# because it may make up at most 32% of the cells.
+set vt_flavors {L R}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# Synthesis
+set keep_modules {}
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.60
+set height_over_width 2.9
+# Placement repair added 3% to the scan netlist's area and the clock tree
+# with its hold buffers another 4%, so the tile sits near 60% after the tree.
+set repair_allowance 0.05
+set core_margin 0.54
+set width_step 0.432
+set height_step 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set spine_pins {clk rst_n stall in_* west_* nbr_index* result* scan_*}
+set spine_layer M5
+set bank_pins acc_data*
+set bank_layer M4
+set bank_height 33.6
+set bank_first_pin 0.060
+set bank_pin_pitch 0.144
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Placement
+set place_density 0.70
+set scan_band 4.32
+
+# Clock tree
+# The tile's share of the 595 ps insertion cap is 250 ps, and its own skew
+# is kept small because skew over all instances must stay within 100 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set insertion_budget 250
+set hold_margin 6
