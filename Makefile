@@ -5,3 +5,4 @@
 
 include tools/tools.mk
 include flow/Makefile.inc
+include flow/psr_top.mk

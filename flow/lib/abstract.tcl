@@ -25,6 +25,15 @@ read_sdc $views/[file tail $sdc_func]
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# The parent places the tile mirrored, which the LEF must allow.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    set lef_path $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef_path
+    set in [open $lef_path]
+    set text [read $in]
+    close $in
+    regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text
+    set out [open $lef_path w]
+    puts -nonewline $out $text
+    close $out
 }

@@ -27,3 +27,18 @@ foreach kit_corner $corners {
         }
     }
 }
+
+# Macros of the level, after the cells so that the kit sets the units
+if {[info exists macro_lefs]} {
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+}
+if {[info exists macro_libs]} {
+    foreach kit_corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner $kit_corner] : {}}]
+        foreach lib [dict get $macro_libs $kit_corner] {
+            read_liberty {*}$options $lib
+        }
+    }
+}

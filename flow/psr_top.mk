@@ -1,0 +1,75 @@
+# Implementation flow of the top psr_top, with the tile and the SRAM as hard macros
+# Stages redo only when the content of their inputs changed (content_stamp).
+
+TOP := psr_top
+TOP_BUILD := build/$(TOP)
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RTL := rtl/psr_pkg.sv rtl/psr_clock_gate.sv rtl/psr_sync.sv rtl/psr_reset_sync.sv rtl/psr_sram.sv \
+	rtl/psr_counters.sv rtl/psr_regs.sv rtl/psr_merge_ctrl.sv rtl/psr_top.sv
+TOP_SDC := $(wildcard constraints/$(TOP).*.sdc)
+TOP_SETUP := flow/$(TOP)/setup.tcl flow/lib/util.tcl flow/lib/load.tcl
+
+# The tile's LEF and Liberty, written by its own flow
+TOP_TILE_VIEWS ?= $(TILE_BUILD)/abstract
+TOP_MACROS := $(TOP_TILE_VIEWS)/$(TILE).lef $(TOP_TILE_VIEWS)/$(TILE)_SS.lib $(TOP_TILE_VIEWS)/$(TILE)_FF.lib
+
+top_env = FLOW_LEVEL=$(TOP) FLOW_DESIGN=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_CORNER="$(1)" \
+	FLOW_RTL="$(TOP_RTL)" TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+# Run one stage of the top with its log, and show the end of the log on failure
+define run_top_stage
+	@mkdir -p $(TOP_LOGS)
+	@echo "$(TOP) $(1): log in $(TOP_LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(TOP_LOGS)/$(1).log 2>&1; then \
+		echo "$(TOP) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -40 $(TOP_LOGS)/$(1).log; echo "$(TOP) $(1): failed"; exit 1; \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-draw
+
+# The slow view comes with the LEF from the tile's first abstract session.
+$(TILE_BUILD)/abstract/$(TILE)_SS.lib: $(TILE_BUILD)/abstract/$(TILE).lef ;
+
+# Synthesis, with the tile and the banks as cells of their Liberty
+top-synth: $(TOP_BUILD)/synth/$(TOP).v
+
+$(TOP_STAMPS)/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOOL_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_STAMPS)/synth
+	$(call run_top_stage,synth,$(call top_env,SS) $(SYNTH_RUN))
+
+# Floorplan: tiles, banks, pins, taps, power grid and scan flops
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+
+$(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) \
+		flow/lib/scan.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(call run_top_stage,floorplan,$(call top_env,SS) $(PNR_RUN) flow/$(TOP)/floorplan.tcl)
+
+# Placement, port buffers and repair at the slow corner
+top-place: $(TOP_BUILD)/2_place.odb
+
+$(TOP_STAMPS)/place: $(TOP_BUILD)/1_floorplan.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) \
+		flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl $(wildcard $(FLOW_HOOKS)/place.tcl) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/2_place.odb: $(TOP_STAMPS)/place
+	$(call run_top_stage,place,$(call top_env,SS) $(PNR_RUN) flow/$(TOP)/place.tcl)
+
+# Picture of the placed top, drawn by the open viewer
+LAYOUT_VIEWER ?= openroad -no_splash
+top-draw: $(TOP_BUILD)/2_place.png
+
+$(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.odb scripts/draw_layout.tcl
+	$(call run_top_stage,draw,LAYOUT_DEF=$(TOP_BUILD)/2_place.def LAYOUT_PNG=$@ \
+		LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
+		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/draw_layout.tcl)

@@ -1,0 +1,241 @@
+# psr_top floorplan: tiles, banks, spine, pins, taps, power grid and scan flops
+
+source flow/lib/util.tcl
+source flow/lib/load.tcl
+source flow/lib/scan.tcl
+
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc snap_up {value step} {
+    expr {$step * ceil($value / $step - 1e-6)}
+}
+
+proc tracks_per_micron {layers} {
+    set tracks 0.0
+    foreach name $layers {
+        set tracks [expr {$tracks + 1.0 / [microns [[[ord::get_db_tech] findLayer $name] getPitch]]}]
+    }
+    return $tracks
+}
+
+# Macro sizes from their LEF
+set tile_width [microns [[$db findMaster $tile_master] getWidth]]
+set tile_height [microns [[$db findMaster $tile_master] getHeight]]
+set bank_width [microns [[$db findMaster $bank_master] getWidth]]
+set bank_height [microns [[$db findMaster $bank_master] getHeight]]
+
+# Tiles by master, in the order of the index in their instance names
+set tiles {}
+set banks {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] \
+        $tile_master { lappend tiles [list [$inst getName] $inst] } \
+        $bank_master { lappend banks $inst }
+}
+set tiles [lmap item [lsort -dictionary -index 0 $tiles] { lindex $item 1 }]
+if {[llength $tiles] != 16 || [llength $banks] != 16} {
+    error "floorplan: expected 16 tiles and 16 banks, found [llength $tiles] and [llength $banks]"
+}
+
+# Each bank is the one whose read data drives its tile's acc_data.
+set bank_of [dict create]
+foreach tile $tiles {
+    set found ""
+    foreach iterm [[[$tile findITerm {acc_data[0]}] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $bank_master} {
+            set found [$iterm getInst]
+        }
+    }
+    if {$found eq ""} {
+        error "floorplan: no bank drives acc_data of [$tile getName]"
+    }
+    dict set bank_of [$tile getName] $found
+}
+
+# Nets that run along the spine to tiles or banks in more than one place
+set clock_pins {clk rclk wclk}
+set common_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set tile_count 0
+    set bank_count 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] in $clock_pins} {
+            set clock 1
+        }
+        if {[$master getName] eq $tile_master} {
+            incr tile_count
+        } elseif {[$master getName] eq $bank_master} {
+            incr bank_count
+        }
+    }
+    if {!$clock && ($tile_count > 1 || $bank_count > 1)} {
+        incr common_nets
+    }
+}
+
+# Spine height
+# At the boundary before tile column b, the west bus still carries the bits of
+# the tiles east of it and the east bus those of the tiles west of it, beside
+# the common nets. Those wires run on the spine's horizontal layers at the
+# planned track use. The west and east port pins must also fit on the spine's
+# edges, two tracks apart on the same layers.
+set tile_master_obj [$db findMaster $tile_master]
+set west_bits [llength [lsearch -all -glob [lmap term [$tile_master_obj getMTerms] { $term getName }] {west_data*}]]
+set result_bits [llength [lsearch -all -glob [lmap term [$tile_master_obj getMTerms] { $term getName }] {result*}]]
+set crossing 0
+for {set boundary 1} {$boundary < 8} {incr boundary} {
+    set wires [expr {$west_bits * 2 * (8 - $boundary) + $result_bits * 2 * $boundary + $common_nets}]
+    set crossing [expr {max($crossing, $wires)}]
+}
+set edge_pins [expr {max([llength [get_ports west_*]], [llength [get_ports {east_*}]])}]
+set wire_height [expr {$crossing / ([tracks_per_micron $spine_layers] * $track_use)}]
+set pin_height [expr {2.0 * $edge_pins / [tracks_per_micron $edge_layers]}]
+set spine_height [snap_up [expr {max($wire_height, $pin_height) + 2 * $macro_halo}] [expr {2 * $row_height}]]
+puts [format "floorplan: %d wires cross the spine (%.1f um), %d pins on each side (%.1f um), spine %.2f um" \
+    $crossing $wire_height $edge_pins $pin_height $spine_height]
+
+# Bank channel width
+# Beside the bank's own pins, the channel carries the write data of both banks
+# from the spine, the far bank's read data up to its tile and the common address
+# and enables, on the vertical layers in the gaps and over the macros.
+set bank_inputs [dict create]
+set first_bank [lindex $banks 0]
+foreach iterm [$first_bank getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $clock_pins} {
+        dict set bank_inputs [$net getName] 1
+    }
+}
+set bank_inputs [dict size $bank_inputs]
+set channel_nets [expr {2 * $bank_inputs + $west_bits}]
+set vertical [expr {[tracks_per_micron $channel_layers] * $track_use}]
+set over_bank [expr {[tracks_per_micron [lindex $channel_layers end]] * $track_use * $bank_width}]
+set gap [expr {max($macro_halo, ($channel_nets - $over_bank) / $vertical / 2)}]
+set bank_channel [snap_up [expr {$bank_width + 2 * $gap}] $site_width]
+puts [format "floorplan: %d nets in a bank channel, channel %.2f um" $channel_nets $bank_channel]
+
+# Tile columns west to east, with a bank channel after every even column
+set column_x {}
+set x $core_margin
+for {set column 0} {$column < 8} {incr column} {
+    lappend column_x $x
+    set x [expr {$x + $tile_width}]
+    if {$column % 2 == 0} {
+        set x [expr {$x + $bank_channel}]
+    } elseif {$column == 3} {
+        set x [expr {$x + $middle_channel}]
+    } elseif {$column < 7} {
+        set x [expr {$x + $plain_channel}]
+    }
+}
+set die_width [snap_up [expr {$x + $core_margin}] $site_width]
+set spine_bottom [expr {$core_margin + $tile_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set die_height [snap_up [expr {$spine_top + $tile_height + $core_margin}] $row_height]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), tiles %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Tiles and banks
+# Tile column c holds tile 2c below the spine (R0) and 2c+1 above it (MX), and
+# odd columns are mirrored so that their bank pins face the channel. In each
+# bank channel the west column's bank stands against the spine and the east
+# column's bank below or above it, and upper banks are mirrored with their
+# tiles so that the read data keep their bit order.
+set bank_x_offset [expr {($bank_channel - $bank_width) / 2}]
+for {set index 0} {$index < 16} {incr index} {
+    set tile [lindex $tiles $index]
+    set bank [dict get $bank_of [$tile getName]]
+    set column [expr {$index / 2}]
+    set upper [expr {$index % 2}]
+    set east [expr {$column % 2}]
+    set x [lindex $column_x $column]
+    set tile_y [expr {$upper ? $spine_top : $core_margin}]
+    set tile_orient [lindex {R0 MY MX R180} [expr {2 * $upper + $east}]]
+    place_macro -macro_name [$tile getName] -location [list $x $tile_y] -orientation $tile_orient
+
+    set channel_x [expr {$east ? [lindex $column_x [expr {$column - 1}]] + $tile_width : $x + $tile_width}]
+    set stack [expr {$east ? $bank_height + $bank_stack_gap : 0.0}]
+    if {$upper} {
+        set bank_y [expr {$spine_top + $stack}]
+    } else {
+        set bank_y [expr {$spine_bottom - $bank_height - $stack}]
+    }
+    set bank_orient [lindex {R0 MY MX R180} [expr {2 * $upper + $east}]]
+    place_macro -macro_name [$bank getName] -location [list [expr {$channel_x + $bank_x_offset}] $bank_y] \
+        -orientation $bank_orient
+}
+foreach inst [concat $tiles $banks] {
+    $inst setPlacementStatus FIRM
+}
+
+# Taps, also as end caps, in the rows that remain around the macros
+# Row pieces in the channels are too short to get a tap, so they are dropped and
+# the top's cells stay in the spine.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+source flow/psr_top/pdn.tcl
+
+# Pins
+# Both clocks enter in the middle of the north edge, above the middle channel
+# that their trunk takes to the spine, hclk twenty M7 tracks east of clk.
+set middle_x [expr {[lindex $column_x 4] - $middle_channel / 2}]
+set clock_layer [lindex $north_south_layers 0]
+place_pin -pin_name clk -layer $clock_layer -location [list $middle_x $die_height] -force_to_die_boundary
+place_pin -pin_name hclk -layer $clock_layer -location [list [expr {$middle_x + 1.28}] $die_height] \
+    -force_to_die_boundary
+
+# Local row column c below tile column c/4, in order west to east
+set quarter [expr {$tile_width / 4}]
+for {set data_column 0} {$data_column < 32} {incr data_column} {
+    set left [expr {[lindex $column_x [expr {$data_column / 4}]] + ($data_column % 4) * $quarter}]
+    set names {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend names "loc_data\[[expr {32 * $data_column + $bit}]\]"
+    }
+    set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $left [expr {$left + $quarter}]] \
+        -group -order
+}
+# The scale, tag and handshake of the local port reach every tile column, so
+# they enter below the middle channel.
+set_io_pin_constraint -pin_names [get_ports {loc_valid loc_ready loc_scale* loc_tag*}] \
+    -region [format "bottom:%.3f-%.3f" [expr {$middle_x - $middle_channel / 2}] [expr {$middle_x + $middle_channel / 2}]]
+
+# Links on the spine's edges
+set_io_pin_constraint -pin_names [get_ports west_*] -region [format "left:%.3f-%.3f" $spine_bottom $spine_top]
+set_io_pin_constraint -pin_names [get_ports east_*] -region [format "right:%.3f-%.3f" $spine_bottom $spine_top]
+
+# AHB, resets and scan over the two middle tile columns of the north edge
+set_io_pin_constraint -pin_names [get_ports {rst_n hresetn ahb_* scan_* test_mode}] \
+    -region [format "top:%.3f-%.3f" [lindex $column_x 3] [expr {[lindex $column_x 4] + $tile_width}]]
+place_pins -hor_layers $edge_layers -ver_layers $north_south_layers -corner_avoidance $core_margin \
+    -min_distance 2 -min_distance_in_tracks
+
+scan_swap scan_en
+
+report_cells
+save_stage 1_floorplan

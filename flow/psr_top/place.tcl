@@ -1,0 +1,68 @@
+# psr_top placement: global placement, port buffers, repair and legal placement
+
+source flow/lib/util.tcl
+source flow/lib/load.tcl
+source flow/psr_top/scan.tcl
+
+read_db $build/1_floorplan.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use $dont_use
+flow_hook place
+
+# Global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_stage 2_1_global_place
+save_stage 2_1_global_place
+
+# Scan chains by location, then placement of the changed nets
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tiles [list [$inst getName] $inst]
+    }
+}
+set tiles [lmap item [lsort -dictionary -index 0 $tiles] { lindex $item 1 }]
+top_scan_stitch $tiles $scan_band $scan_ends_apart
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+save_stage 2_2_scan
+
+# Port buffers, then slew, capacitance and fanout, the scan enable tree included
+buffer_ports
+repair_design
+estimate_parasitics -placement
+report_stage 2_3_repair_design
+save_stage 2_3_repair_design
+
+# Setup repair
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 2_place
+save_stage 2_place
+
+# Stall into every tile
+# The tile's view gives the stall pin the setup of the deepest enable inside the
+# tile, so the slack at the pin is that of the whole stall path.
+set stall_report $build/reports/2_place_stall.rpt
+set stall_pins {}
+set rows {}
+set out [open $stall_report w]
+puts $out [format "%-24s %-32s %10s" tile startpoint "slack (ps)"]
+foreach tile [get_cells -filter "ref_name == $tile_master" *] {
+    set pin [get_pins -of_objects $tile -filter "lib_pin_name == $tile_stall_pin"]
+    lappend stall_pins $pin
+    set path [find_timing_paths -path_delay max -to $pin]
+    lappend rows [list [get_full_name $tile] [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+}
+foreach row [lsort -dictionary -index 0 $rows] {
+    puts $out [format "%-24s %-32s %10.1f" {*}$row]
+}
+close $out
+set in [open $stall_report]
+puts [read $in]
+close $in
+report_checks -path_delay max -to $stall_pins -group_path_count 2 -fields {fanout cap slew} -digits 1 >> $stall_report

@@ -1,0 +1,42 @@
+include = "signoff/psr_tile.limits.toml"
+design = "designs/psr_tile.json"
+
+[files]
+synth = "build/psr_tile/synth/psr_tile.v"
+def = "build/psr_tile/final/psr_tile.def"
+gds = "build/psr_tile/final/psr_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psr_tile.shift.sdc"]
+
+# Tile budgets, derived in the specification (Timing budgets)
+[[timing.port]]
+name = ["in_*", "west_*", "nbr_index*", "stall", "rst_n", "scan_en", "scan_in"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "acc_data*"
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["result*", "scan_out"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chain is stitched by location after the first global placement"
