@@ -6,3 +6,8 @@
 include tools/tools.mk
 include flow/Makefile.inc
 include flow/psr_top.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -425,12 +425,36 @@ datapath pins are on the edge that faces the spine, and its SRAM pins on the
 side that faces its bank. The lower row is placed R0 and the upper row MX.
 
 The SRAMs stand upright in the four channels between tile columns ``2p`` and
-``2p+1``. In each channel the two banks of one row are stacked, the nearer one
-against the spine. The bank of the west column is placed R0 and that of the
-east column MY, so every bank's pins face its own tile, and the tiles of the
-east column are mirrored (MY, and R180 in the upper row). The other three
-channels are plain and at most 12 um wide. The clocks come down the middle
-plain channel.
+``2p+1``. In each channel the two banks of one row are stacked, the west
+column's bank against the spine. In the lower row the bank of the west column
+is placed R0 and that of the east column MY, so every bank's pins face its own
+tile, and the tiles of the east column are mirrored (MY). The upper row is
+the same picture mirrored about the spine: tiles MX and R180, banks MX and
+R180. A bank then keeps its read-data bits in the same order as the pins of
+its mirrored tile, where R0 and MY banks would cross all 64 wires. The other
+three channels are plain and at most 12 um wide. The clocks come down the
+middle plain channel.
+
+The tile's SRAM pins lie level with the bank against the spine, so the read
+data of the east column's bank, which stands just beyond it, runs about
+35 um along the channel to its tile. The channel width counts those wires.
+
+The first placed floorplan, from the tile's measured outline of 35.4 x
+101.5 um, has these figures (run record of the first placement):
+
+============================ ==========================================
+item                         figure
+============================ ==========================================
+die                          352.9 x 264.1 um (1.34 to 1)
+spine height                 58.9 um, set by 1,033 west or east pins at
+                             two tracks, above the 50.1 um that 1,097
+                             crossing wires need at 60% track use
+bank channels                12.5 um, macro 8.36 um centred
+plain channels               4.3 um at the sides, 8.6 um in the middle
+============================ ==========================================
+
+The bank channels are narrower than the 14 um of the first estimate, because
+226 nets turn into the tiles there, not 292.
 
 Tiles route on M1 to M6 with power pins on M6. The top routes signals on M1
 to M7 and keeps M8 and M9 for its power mesh. M6 and M8 are both horizontal,

@@ -73,3 +73,9 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.odb scripts/draw_layout.tcl
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
 		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/draw_layout.tcl)
+
+# Floorplan and scan targets on the placed top
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_BUILD)/2_place.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/2_place.def --setup flow/$(TOP)/setup.tcl \
+		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def
