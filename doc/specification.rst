@@ -280,7 +280,7 @@ ORDER           a local tag differs from its slot's arrival counter, or
                 the ``{slot, row}`` of the local row that merges it
 OVERFLOW        a west row was dropped because the store was full
 WEST_UNEXPECTED a west row was discarded because ``CHAIN.FIRST`` is set
-CREDIT          an east credit arrived while the count was at
+CREDIT          an east credit would have taken the count above
                 ``LINK_ENTRIES``
 =============== ============================================================
 
