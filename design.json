@@ -16,24 +16,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "psr_top_tb",
-    "files": ["tb/psr_top_tb.sv"],
+    "files": [
+      "tb/psr_tb_pkg.sv",
+      "tb/psr_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fp",
+      "+test=slices",
+      "+test=west_timing",
+      "+test=credits",
+      "+test=chain",
+      "+test=order",
+      "+test=stalls",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/psr_model.py",
-  "macros": ["fakeregfile_128x64", "psr_tile"],
+  "macros": [
+    "fakeregfile_128x64",
+    "psr_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/psr_top/setup.tcl", "sdc": ["constraints/psr_top.func.sdc"]},
-  "goal": {"figure": "bench_merge_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/psr_top/setup.tcl",
+    "sdc": [
+      "constraints/psr_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_merge_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

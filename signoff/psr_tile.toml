@@ -35,6 +35,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# The bench is the top's, so the top's banks need their model here
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
