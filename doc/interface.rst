@@ -193,8 +193,8 @@ port                dir   width  function
 ``acc_data``        in    64     SRAM read data of the tile's bank
 ``result``          out   64     R stage, SRAM write data and east data
 ``scan_en``         in    1      scan shift enable, test enable of the gates
-``scan_in``         in    1      scan chain input
-``scan_out``        out   1      scan chain output
+``scan_in``         in    4      scan chain inputs
+``scan_out``        out   4      scan chain outputs
 =================== ===== ====== ===============================================
 
 The index widths are ``LINK_INDEX_BITS``, 5 with the chosen sizes. The tile

@@ -393,7 +393,16 @@ instance of the wrapper ``psr_clock_gate`` around the kit's ICG, and takes
 ``scan_en`` on its test enable. Both levels declare their scan ports in the
 RTL, with the outputs tied low until the chains are stitched by location
 after the first global placement. Chains are balanced, ``hclk`` registers are
-on chains of their own, and no chain ends on a synchronizer's first stage. In
+on chains of their own, and no chain ends on a synchronizer's first stage.
+
+The sixteen chains of the top are laid out as follows. Chain 15 holds the
+``hclk`` registers alone (about 110). The other fifteen hold every ``clk``
+register, about 48,300 with the tiles' 2,786 each. Fifteen chains cannot take
+sixteen tiles whole without one chain of two tiles, twice the mean. Each tile
+therefore has four chains of about 700 flops (``TILE_SCAN_CHAINS``), stitched
+by location inside the tile, and each top chain takes four or five tile
+chains and a share of the top's own ``clk`` registers. The longest chain is
+then within about 10% of the mean of 3,220. In
 mode ``shift`` both ``scan_en`` and ``test_mode`` are 1.
 
 Sizes

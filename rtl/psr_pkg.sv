@@ -16,6 +16,9 @@ package psr_pkg;
   localparam int ROWS = 32;
   localparam int MAX_SLICES = 512;
 
+  // Scan chains of one tile
+  localparam int TILE_SCAN_CHAINS = 4;
+
   // Special binary32 values
   localparam logic [31:0] FP_NEG_ZERO = 32'h8000_0000;
   localparam logic [31:0] FP_CANONICAL_NAN = 32'h7FC0_0000;

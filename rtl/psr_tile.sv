@@ -24,16 +24,16 @@ module psr_tile
   input  logic                       scan_en,
   // scan_in gets its load only when the flow stitches the chain
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                       scan_in,
+  input  logic [TILE_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                       scan_out
+  output logic [TILE_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int LANES = 2;
   localparam logic [63:0] ABSENT_PAIR = {FP_NEG_ZERO, FP_NEG_ZERO};
 
   // Scan output until stitching
-  assign scan_out = 1'b0;
+  assign scan_out = '0;
 
   // Gate enables
   // Every gate is held open during reset, because stall is high then and the

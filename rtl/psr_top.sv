@@ -356,7 +356,7 @@ module psr_top
   // The tiles' scan outputs are left open until the chains are stitched by
   // location after placement.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [TILES-1:0] tile_scan_out;
+  logic [TILE_SCAN_CHAINS-1:0] tile_scan_out [TILES];
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
@@ -379,7 +379,7 @@ module psr_top
       .acc_data(acc_data),
       .result(result),
       .scan_en(scan_en),
-      .scan_in(scan_in[tile]),
+      .scan_in({TILE_SCAN_CHAINS{scan_in[tile]}}),
       .scan_out(tile_scan_out[tile])
     );
 
