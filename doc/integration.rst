@@ -40,7 +40,8 @@ Resets
 ------
 
 The core resets (``rst_n``) of two clusters that share a link must be asserted
-together. A lone core reset at one end of a link leaves the two credit counts
+together, and both ends of a link run on the same core clock, because the
+credit loop and the port budgets count core cycles of one clock. A lone core reset at one end of a link leaves the two credit counts
 out of step, which the link cannot repair. The fabric then drops west rows
 that find no free entry and sets ``STATUS.OVERFLOW``, or runs with too few
 credits. The minimum reset lengths are in the specification (Resets). Both

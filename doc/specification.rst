@@ -63,7 +63,10 @@ slots may interleave in any way.
 The local tag is ``{kslice[8:0], slot[1:0], row[4:0]}`` and the west and east
 tags are ``{slot[1:0], row[4:0]}``. Each slot has an arrival counter that holds
 the expected slice and row. The slot field of a local tag selects the counter,
-and the counter, not the tag, decides the merge. The counter steps through
+and the counter, not the tag, decides the merge. A wrong slot field therefore
+steps another slot's counter, and the rows of both slots that follow mismatch
+too, so ``ORDER_COUNT`` counts mismatched tags, not the bad tags that caused
+them. The counter steps through
 rows 0 to 31 and then to the next slice. After row 31 of slice
 ``SLICES[t] - 1`` it returns to slice 0 row 0, so the next output tile of the
 slot can follow at once.
@@ -129,8 +132,8 @@ from a local register rather than from a decode across the spine.
 The SRAM read data is registered at B1. The read is clocked at the edge
 before, so its address is that of the row in A2 while the pipeline advances.
 The read clock is not gated, and during a stall the read address is that of
-the row in A3, so the edge that finally moves that row into B1 reads its own
-word again. This is safe, because the next write to the same word belongs to
+the row in A3, so the last stalled edge reads that row's word again and the
+edge that moves the row into B1 registers it. This is safe, because the next write to the same word belongs to
 the next slice of that row, at least 32 rows later.
 
 Flow control and the stall
@@ -218,7 +221,12 @@ sender still misses the credits of the rows that were there, so the link runs
 with fewer credits or stops. The cores of neighboring clusters must therefore
 be reset together, and the integration notes say so. A credit pulse that
 would take the count above ``LINK_ENTRIES`` is ignored and sets the sticky
-``CREDIT`` error.
+``CREDIT`` error. A lone reset of the sender can set ``CREDIT`` as well, when
+the receiver returns the credits of rows that it held across the reset. A
+lone reset of the receiver sets no flag at either end: it only loses credits,
+and if it catches a full store the link stops until both ends are reset.
+Rows that cross a lone reset may also merge with the wrong local rows, so a
+lone reset always ends in a joint one.
 
 West rows that arrive while the core is in reset are discarded and return no
 credit, because the sender is in reset too.
@@ -259,7 +267,9 @@ synchronizer. The core side is running while its captured enable is set:
 Intake follows the running state. ``loc_ready`` is low while the fabric is not
 running, but rows already taken go on to the east port or the SRAM, so the
 pipeline drains and the next configuration can be captured. ``CTRL.ENABLE``
-is not a stall condition. A lone ``hresetn`` clears ``CTRL.ENABLE`` and has
+is not a stall condition. A last-slice row that waits in P1 for a west row
+that never comes keeps the pipeline from emptying, and then only a core reset
+lets a new configuration be captured. A lone ``hresetn`` clears ``CTRL.ENABLE`` and has
 the same effect as a disable.
 
 The captured values are held data of a qualified crossing: they were written
