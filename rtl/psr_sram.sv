@@ -22,4 +22,11 @@ module psr_sram (
     .rdata_out(read_data)
   );
 
+  // No read and write of one word in a cycle
+  // The macro does not define that case, and the slice order rules it out,
+  // because slice k+1 of a row comes at least 32 rows after slice k.
+  no_read_write_collision: assert property (
+    @(posedge clk) !(read_enable && write_enable && read_address == write_address)
+  );
+
 endmodule
