@@ -42,7 +42,7 @@ logs=build/ci
 mkdir -p "$logs"
 
 step "top function" signoff_step $logs/top_function.log signoff/psr_top.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_top_function
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step "tile function" signoff_step $logs/tile_function.log signoff/psr_tile.toml \
     --only lock,design,bench --out build/signoff/ci_tile_function
 step "tile flow through placement" make tile-place tile-abstract
