@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/Makefile.inc
 include flow/psr_top.mk
 include model/model.mk
+include flow/reports.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci

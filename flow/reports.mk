@@ -1,0 +1,117 @@
+# Flat timing, stall and clock reports, and the targets that sign-off does not measure
+
+# The placed databases with parasitics estimated here, or the final layouts with
+# the parasitics that sign-off extracted at each corner. REPORT_EXTRACTION=flow
+# takes the flow's own extraction of the final layouts instead.
+REPORT_LAYOUT ?= placed
+REPORTS := build/reports/$(REPORT_LAYOUT)
+REPORT_LOGS := $(REPORTS)/logs
+REPORT_THREADS ?= 4
+# The sessions take the router's plain command line, because the placement
+# estimate leaves out a few constant nets, at which the layout stages' stricter
+# runs stop. The scripts judge the annotation themselves.
+REPORT_RUN = $(PNR) -exit -no_splash -threads $(REPORT_THREADS)
+REPORT_SIGNOFF ?= build/signoff
+# A test can tighten the limits: REPORT_SLACK_MARGIN, CLOCK_INSERTION_LIMIT and
+# CLOCK_SKEW_LIMIT in ps, and the options of check_targets.py in TARGET_OPTIONS.
+TARGET_OPTIONS ?=
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+ifeq ($(REPORT_LAYOUT),placed)
+REPORT_TILE_DB ?= $(TILE_BUILD)/2_place.odb
+REPORT_TOP_DB ?= $(TOP_BUILD)/2_place.odb
+REPORT_TILE_DEF ?= $(TILE_BUILD)/2_place.def
+REPORT_TOP_DEF ?= $(TOP_BUILD)/2_place.def
+REPORT_PARASITICS := estimated
+REPORT_TILE_NETLIST := $(REPORTS)/estimate/$(TILE).v
+REPORT_TOP_NETLIST := $(REPORTS)/estimate/$(TOP).v
+REPORT_INPUTS := $(REPORT_TILE_NETLIST) $(REPORT_TOP_NETLIST)
+# The estimate holds wires alone, so one file serves both corners.
+report_spef = $(REPORTS)/estimate/$(1).spef
+else ifeq ($(REPORT_LAYOUT),final)
+REPORT_TILE_DEF ?= $(TILE_BUILD)/final/$(TILE).def
+REPORT_TOP_DEF ?= $(TOP_BUILD)/final/$(TOP).def
+REPORT_EXTRACTION ?= signoff
+REPORT_PARASITICS := $(REPORT_EXTRACTION)
+REPORT_INPUTS :=
+ifeq ($(REPORT_EXTRACTION),flow)
+REPORT_TILE_NETLIST ?= $(TILE_BUILD)/final/$(TILE).v
+REPORT_TOP_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
+report_spef = $(if $(filter $(TILE),$(1)),$(TILE_BUILD),$(TOP_BUILD))/final/$(1).spef
+else
+REPORT_TILE_NETLIST ?= $(REPORT_SIGNOFF)/$(TILE)/layout/final.v
+REPORT_TOP_NETLIST ?= $(REPORT_SIGNOFF)/$(TOP)/layout/final.v
+report_spef = $(REPORT_SIGNOFF)/$(1)/parasitics/$(2).spef
+endif
+else
+$(error REPORT_LAYOUT is placed or final, not $(REPORT_LAYOUT))
+endif
+
+# Run session $(1) with its log, after taking away its old outputs $(2). Its
+# exit code is kept for the summary targets, so that a session that misses a
+# limit still leaves its report for the next step.
+define run_session
+	@mkdir -p $(REPORT_LOGS)
+	@rm -f $(2) $(REPORT_LOGS)/$(1).log
+	@echo "$(1): log in $(REPORT_LOGS)/$(1).log"
+	@$(3) > $(REPORT_LOGS)/$(1).log 2>&1; echo $$? > $@
+endef
+
+# Last lines of each session, and a failure if any session failed
+define session_summary
+	@failed=0; for name in $(1); do \
+		tail -n 2 $(REPORT_LOGS)/$$name.log; \
+		[ "$$(cat $(REPORT_LOGS)/$$name.status)" = 0 ] || failed=1; \
+	done; exit $$failed
+endef
+
+.PHONY: reports flat-timing stall-report clock-report check-targets
+
+reports: flat-timing stall-report clock-report check-targets
+
+# Netlists and estimated parasitics of the placed levels
+$(REPORTS)/estimate/%.v $(REPORTS)/estimate/%.spef: FORCE
+	@mkdir -p $(REPORT_LOGS)
+	@echo "estimate $*: log in $(REPORT_LOGS)/estimate_$*.log"
+	@if PLACED_DB=$(if $(filter $(TILE),$*),$(REPORT_TILE_DB),$(REPORT_TOP_DB)) REPORT_OUT=$(REPORTS)/estimate \
+			$(REPORT_RUN) scripts/placed_parasitics.tcl > $(REPORT_LOGS)/estimate_$*.log 2>&1; then \
+		echo "estimate $*: done"; \
+	else \
+		tail -20 $(REPORT_LOGS)/estimate_$*.log; echo "estimate $*: failed"; exit 1; \
+	fi
+
+# Flat timing: setup at SS and hold at FF in both modes, one corner in each session
+report_env = REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_PARASITICS=$(REPORT_PARASITICS) \
+	REPORT_TILE_NETLIST=$(REPORT_TILE_NETLIST) REPORT_TOP_NETLIST=$(REPORT_TOP_NETLIST) \
+	REPORT_TILE_SPEF=$(call report_spef,$(TILE),$(2)) REPORT_TOP_SPEF=$(call report_spef,$(TOP),$(2))
+
+$(REPORT_LOGS)/flat_%.status: $(REPORT_INPUTS) FORCE
+	$(call run_session,flat_$*,$(REPORTS)/flat/$*.*,$(call report_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+		REPORT_OUT=$(REPORTS)/flat $(REPORT_RUN) scripts/flat_timing.tcl)
+
+flat-timing: $(FLAT_SESSIONS:%=$(REPORT_LOGS)/flat_%.status)
+	$(call session_summary,$(FLAT_SESSIONS:%=flat_%))
+
+# Stall into each tile, from the func sessions
+stall-report: $(REPORT_LOGS)/flat_func_SS.status $(REPORT_LOGS)/flat_func_FF.status
+	python3 scripts/stall_report.py --setup $(REPORTS)/flat/func_SS.stall.tsv \
+		--hold $(REPORTS)/flat/func_FF.stall.tsv --margin $(or $(REPORT_SLACK_MARGIN),0) \
+		--out $(REPORTS)/stall_report.txt
+
+# Insertion delay and skew of clk at every flop
+$(REPORT_LOGS)/clock_%.status: $(REPORT_INPUTS) FORCE
+	$(call run_session,clock_$*,$(REPORTS)/clock/clock_$*.txt,$(call report_env,func,$*) \
+		REPORT_OUT=$(REPORTS)/clock $(REPORT_RUN) scripts/clock_report.tcl)
+
+clock-report: $(REPORT_LOGS)/clock_SS.status $(REPORT_LOGS)/clock_FF.status
+	@cat $(REPORTS)/clock/clock_SS.txt $(REPORTS)/clock/clock_FF.txt 2> /dev/null || true
+	$(call session_summary,clock_SS clock_FF)
+
+# SLVT share, tile utilization, outline and the static drop of both levels
+check-targets: $(REPORT_INPUTS)
+	@mkdir -p $(REPORTS)
+	@python3 scripts/check_targets.py --layout $(REPORT_LAYOUT) \
+		--tile-netlist $(REPORT_TILE_NETLIST) --top-netlist $(REPORT_TOP_NETLIST) \
+		--tile-def $(REPORT_TILE_DEF) --top-def $(REPORT_TOP_DEF) --lef $(PLATFORM_DIR)/lef \
+		--tile-report $(REPORT_SIGNOFF)/$(TILE)/report.json --top-report $(REPORT_SIGNOFF)/$(TOP)/report.json \
+		$(TARGET_OPTIONS) > $(REPORTS)/targets.txt; status=$$?; cat $(REPORTS)/targets.txt; exit $$status
