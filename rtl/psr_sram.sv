@@ -25,8 +25,10 @@ module psr_sram (
   // No read and write of one word in a cycle
   // The macro does not define that case, and the slice order rules it out,
   // because slice k+1 of a row comes at least 32 rows after slice k.
+  // Written as an implication, so that enables still unknown before reset
+  // has acted leave the check vacuous rather than failed.
   no_read_write_collision: assert property (
-    @(posedge clk) !(read_enable && write_enable && read_address == write_address)
+    @(posedge clk) (read_enable && write_enable) |-> read_address != write_address
   );
 
 endmodule
