@@ -31,14 +31,14 @@ done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}"
 
-# The netlist without its scan output, which becomes an inner wire
+# The netlist without its scan outputs, which become an inner wire
 python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 head = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
 ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
 text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
-text, count = re.subn(r"\boutput\s+scan_out\s*;", "wire scan_out;", text)
+text, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
 if count != 1:
     sys.exit("no scan_out output in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
