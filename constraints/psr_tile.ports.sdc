@@ -17,7 +17,7 @@ if {[info commands at_mean_arrival] eq ""} {
 set outside [at_mean_arrival clk]
 
 # Spine registers
-set spine_inputs [get_ports {rst_n stall in_* west_* nbr_index* scan_en scan_in}]
+set spine_inputs [get_ports {rst_n stall in_* west_* nbr_index* scan_en scan_in*}]
 set_input_delay {*}$outside -max 450 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
@@ -26,5 +26,5 @@ set_input_delay {*}$outside -max 300 [get_ports acc_data*]
 set_input_delay {*}$outside -min 0 [get_ports acc_data*]
 
 # East port register and SRAM write data
-set_output_delay {*}$outside -max 500 [get_ports {result* scan_out}]
-set_output_delay {*}$outside -min 0 [get_ports {result* scan_out}]
+set_output_delay {*}$outside -max 500 [get_ports {result* scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {result* scan_out*}]

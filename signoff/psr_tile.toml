@@ -6,6 +6,12 @@ synth = "build/psr_tile/synth/psr_tile.v"
 def = "build/psr_tile/final/psr_tile.def"
 gds = "build/psr_tile/final/psr_tile.gds"
 
+# Power from the sustained part of the workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psr_tile.func.sdc"]

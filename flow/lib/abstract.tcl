@@ -3,7 +3,10 @@
 source flow/lib/util.tcl
 source flow/lib/load.tcl
 
-read_db $build/2_place.odb
+# Views come from the final routed layout once it exists, else from placement.
+set stage $::env(VIEW_STAGE)
+set routed [expr {$stage ne "2_place"}]
+read_db $build/$stage.odb
 source $platform/setRC.tcl
 
 # The views are timed without the port drivers, because write_timing_model
@@ -21,8 +24,16 @@ foreach sdc [glob constraints/$design.*.sdc] {
     close $in
     close $out
 }
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $views/[file tail $sdc_func]
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 # The parent places the tile mirrored, which the LEF must allow.

@@ -84,64 +84,90 @@ proc remove_unread {net} {
     }
 }
 
-# One chain by location, from the scan input down the west half of the core
-# and back up the east half, so that both ends lie near the north edge.
-# Within each band of the given height the order alternates in x.
+# Chains by location. The flops are dealt into as many strips, west to
+# east, as there are scan inputs, with equal counts, so the chains differ by
+# one flop at most. Chain i takes strip i from scan_in[i] down the west half
+# of the strip and back up the east half to scan_out[i], so both ends lie
+# near the north edge, where its pins are. Within each band of the given
+# height the order alternates in x.
 proc scan_stitch {input_port output_port band} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
     set step [expr {round($band * $dbu)}]
+    set top_row [expr {([$core yMax] - [$core yMin]) / $step}]
 
-    set west {}
-    set east {}
+    set inputs {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base index] && $base eq $input_port} {
+            lappend inputs $index
+        }
+    }
+    set chains [llength $inputs]
+    if {$chains == 0} {
+        error "scan stitch: no $input_port port"
+    }
+
+    set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set row [expr {([$core yMax] - $y) / $step}]
-        if {$x < $middle} {
+        lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set count [llength $flops]
+
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set half [expr {[llength $strip] / 2}]
+        set west {}
+        foreach flop [lrange $strip 0 [expr {$half - 1}]] {
+            lassign $flop x y inst
+            set row [expr {([$core yMax] - $y) / $step}]
             lappend west [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-        } else {
-            set row [expr {([$core yMax] - [$core yMin]) / $step - $row}]
+        }
+        set east {}
+        foreach flop [lrange $strip $half end] {
+            lassign $flop x y inst
+            set row [expr {$top_row - ([$core yMax] - $y) / $step}]
             lappend east [list $row [expr {$row % 2 ? $x : -$x}] $inst]
         }
-    }
-    set order {}
-    foreach half [list $west $east] {
-        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $half]] {
-            lappend order [lindex $item 2]
+        set order {}
+        foreach part [list $west $east] {
+            foreach item [lsort -integer -index 0 [lsort -integer -index 1 $part]] {
+                lappend order [lindex $item 2]
+            }
         }
-    }
 
-    set input [$block findBTerm $input_port]
-    set previous [$input getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block $input_port]
-        $input connect $previous
-    }
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
+        set input [$block findBTerm "${input_port}\[$chain\]"]
+        set previous [$input getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block scan_[$inst getName]]
-            $output connect $previous
+            set previous [odb::dbNet_create $block "${input_port}\[$chain\]"]
+            $input connect $previous
         }
-    }
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block scan_[$inst getName]]
+                $output connect $previous
+            }
+        }
 
-    # The RTL ties the scan output low until stitching.
-    set output [$block findBTerm $output_port]
-    set tied [$output getNet]
-    $output disconnect
-    if {$tied ne "NULL"} {
-        remove_unread $tied
+        # The RTL ties the scan outputs low until stitching.
+        set output [$block findBTerm "${output_port}\[$chain\]"]
+        set tied [$output getNet]
+        $output disconnect
+        if {$tied ne "NULL"} {
+            remove_unread $tied
+        }
+        $output connect $previous
+        lappend lengths [llength $order]
     }
-    $output connect $previous
-    puts "scan stitch: [llength $order] flops in one chain from $input_port to $output_port"
-    return [llength $order]
+    puts "scan stitch: $count flops in $chains chains of [join $lengths {, }] from $input_port to $output_port"
+    return $lengths
 }

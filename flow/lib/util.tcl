@@ -17,6 +17,19 @@ proc flow_hook {name} {
     }
 }
 
+# A saved stage behind the clock tree, with its constraints and wire values.
+# The constraints are read again after clock_tree_built is set, so that the
+# port budgets count from the registers' mean arrival.
+proc load_stage {name} {
+    read_db $::build/$name.odb
+    set ::clock_tree_built 1
+    read_sdc $::sdc_func
+    set_propagated_clock [all_clocks]
+    source $::platform/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use
+}
+
 # Database and DEF of a finished stage
 proc save_stage {name} {
     write_db $::build/$name.odb

@@ -39,6 +39,13 @@ set bank_pin_pitch 0.144
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustment 0.25
+
+# Fill
+# Fillers only: the kit's decap cells have M1 shapes, which can break
+# spacing to wires that are already routed. Each gap takes the flavor of its
+# neighbours' implant, so both flavors in use are listed.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Placement
 set place_density 0.70
@@ -53,3 +60,4 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set insertion_budget 250
 set hold_margin 6
+

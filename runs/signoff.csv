@@ -1,0 +1,17 @@
+name,figure,value
+psr_tile,bench_merge_latency_cycles,13
+psr_tile,bench_merge_rate_pct,100
+psr_tile,bench_workload_end_ns,3058
+psr_tile,bench_workload_start_ns,229
+psr_tile,cell_area_um2,2071.42
+psr_tile,core_area_um2,3449.51
+psr_tile,die_area_um2,3596.24
+psr_tile,excepted_endpoints,0
+psr_tile,exceptions,2
+psr_tile,hold_slack_ns,0.005425
+psr_tile,period_ns,1
+psr_tile,power_mw,6.23503
+psr_tile,setup_slack_ns,0.024807
+psr_tile,synth_cells,10956
+psr_tile,timed_endpoints,11348
+psr_tile,wire_length_um,56954.8
