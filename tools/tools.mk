@@ -27,3 +27,7 @@ TOOL_FILES := tools/tools.mk tools/synth.tcl
 # Commands of the router's own, sourced by the stage scripts where present
 FLOW_HOOKS := tools/hooks
 export FLOW_HOOKS
+
+# Simulator command of the scan shift and four-state reset checks
+SIM_THREADS := 4
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
