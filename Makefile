@@ -8,6 +8,7 @@ include flow/Makefile.inc
 include flow/psr_top.mk
 include model/model.mk
 include flow/reports.mk
+include flow/dft.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci
