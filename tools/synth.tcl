@@ -24,7 +24,8 @@ if {[llength $keep_modules]} {
 }
 
 # Design and constraints
-read_rtl -top $design -language 1800-2017 {*}$::env(FLOW_RTL)
+# Assertions are simulation checks and build no logic.
+read_rtl -top $design -language 1800-2017 -ignore_assertions {*}$::env(FLOW_RTL)
 link_design $design
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $sdc_func
 
