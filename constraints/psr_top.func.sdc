@@ -50,12 +50,17 @@ set_output_delay {*}$core_outside -min 0 $link_outputs
 # AHB-Lite port
 # hresetn is released synchronously to hclk and also resets the address-phase register
 # directly, so it is timed like the other AHB inputs.
-set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready hresetn}]
+set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans[1] ahb_write ahb_size* ahb_wdata* ahb_ready hresetn}]
 set ahb_outputs [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
 set_input_delay {*}$ahb_outside -max 800 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 800 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+# ahb_trans[0] is read by nothing, since the slave treats SEQ and NONSEQ alike.
+# With no register behind it, it keeps its budget against the clock edge, where
+# a reference pin would make the router's timer take it for an untimed end.
+set_input_delay -clock hclk -max 800 [get_ports {ahb_trans[0]}]
+set_input_delay -clock hclk -min 0 [get_ports {ahb_trans[0]}]
 
 # Scan ports
 # The last chain holds the hclk flops alone, so its ports are timed in hclk.

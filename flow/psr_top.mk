@@ -79,3 +79,76 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.odb scripts/draw_layout.tcl
 top-check-floorplan: $(TOP_BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/2_place.def --setup flow/$(TOP)/setup.tcl \
 		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def
+
+# Clock tree, SRAM clocks and repair at both corners
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/3_cts.odb
+
+# The typical SRAM view under a second library name, for the fast corner
+TOP_BANK_FF := $(TOP_BUILD)/views/fakeregfile_128x64_FF.lib
+
+$(TOP_BANK_FF): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+	@mkdir -p $(dir $@)
+	sed '1s/^library(fakeregfile_128x64)/library(fakeregfile_128x64_FF)/' $< > $@
+
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/2_place.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
+		flow/$(TOP)/clock.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/3_cts.odb: $(TOP_STAMPS)/cts
+	$(call run_top_stage,cts,$(call top_env,SS FF) $(PNR_RUN) flow/$(TOP)/clock.tcl)
+
+# Global and detailed routing, with repair at both corners
+.PHONY: top-route
+top-route: $(TOP_BUILD)/5_route.odb
+
+$(TOP_STAMPS)/global_route: $(TOP_BUILD)/3_cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
+		flow/$(TOP)/global_route.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/global_route.tcl) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/4_global_route.odb: $(TOP_STAMPS)/global_route
+	$(call run_top_stage,global_route,$(call top_env,SS FF) $(PNR_RUN) flow/$(TOP)/global_route.tcl)
+
+$(TOP_STAMPS)/detail_route: $(TOP_BUILD)/4_global_route.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
+		flow/$(TOP)/detail_route.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/detail_route.tcl) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/detail_route
+	$(call run_top_stage,detail_route,$(call top_env,SS FF) $(PNR_RUN) flow/$(TOP)/detail_route.tcl)
+
+# Fill, final database, hand-off files and bumps
+.PHONY: top-final
+top-final: $(TOP_BUILD)/final/$(TOP).gds
+
+$(TOP_STAMPS)/final: $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
+		flow/$(TOP)/final.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/final.tcl) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
+	$(call run_top_stage,final,$(call top_env,SS FF) $(PNR_RUN) flow/$(TOP)/final.tcl)
+
+$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/6_final.odb ;
+
+# GDS: the kit's cells, the tile's own GDS, and the banks as empty cells,
+# since the kit has no layout of the fakeregfile
+TOP_TILE_GDS ?= $(TILE_BUILD)/final/$(TILE).gds
+
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/$(TILE).lef flow/lib/stream_gds.py FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_STAMPS)/gds
+	$(call run_top_stage,gds,python3 flow/lib/stream_gds.py --def $(TOP_BUILD)/final/$(TOP).def --top $(TOP) \
+		--platform $(PLATFORM_DIR) --macro-lef $(TOP_TILE_VIEWS)/$(TILE).lef \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --macro-gds $(TOP_TILE_GDS) \
+		--allow-empty 'fakeregfile_.*' -o $@)
+
+# Picture of the routed top
+.PHONY: top-draw-routed
+top-draw-routed: $(TOP_BUILD)/6_final.png
+
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
+	$(call run_top_stage,draw_routed,LAYOUT_DEF=$(TOP_BUILD)/final/$(TOP).def LAYOUT_PNG=$@ \
+		LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
+		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/draw_layout.tcl)

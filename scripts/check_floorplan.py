@@ -17,6 +17,13 @@ UTILIZATION_TOLERANCE = 0.03
 TILE_ROUTING_LAYER = "M6"
 TILE_POWER_PIN_LAYER = "M6"
 
+# The specification's four chains per tile. A top chain takes up to five tile
+# chains, so a spread of 2% of the tile mean (14 flops) adds at most about 2%
+# to a top chain and leaves most of the top's 10% to its own stitching. The
+# flow deals equal counts, so only a broken or lost flop moves a chain by more.
+TILE_SCAN_CHAINS = 4
+TILE_CHAIN_BALANCE = 0.02
+
 # Top targets
 # The specification asks for an outline of about 1.3 to 1. We take that as any
 # ratio that rounds to 1.3, because the die follows from the measured tile
@@ -27,6 +34,9 @@ TILE_COLUMNS = 8
 PLAIN_CHANNEL_LIMIT = 12.0
 TOP_ROUTING_LAYER = "M7"
 TOP_POWER_LAYER = "M9"
+# The specification's balance of the top's chains: the longest chain of a clock
+# within about 10% of the mean of that clock's chains.
+TOP_CHAIN_BALANCE = 0.10
 LOCAL_COLUMN_BITS = 32
 
 # Port edges of the top, first match wins
@@ -278,6 +288,30 @@ def port_order(name):
 
 
 # Scan chains
+# A segment of a chain is a flop's name, or (macro, index) for one of the
+# chains inside a hardened macro, index None where the macro has one chain.
+
+def macro_chain(pin, base):
+    """Index of a macro's scan pin (None for a plain one), or False for another pin."""
+    match = re.fullmatch(rf"{base}(?:\[(\d+)\])?", pin)
+    if not match:
+        return False
+    return int(match.group(1)) if match.group(1) is not None else None
+
+
+def macro_pin(base, index):
+    return base if index is None else f"{base}[{index}]"
+
+
+def segment_instance(segment):
+    return segment[0] if isinstance(segment, tuple) else segment
+
+
+def segment_label(segment):
+    if isinstance(segment, tuple):
+        return segment[0] if segment[1] is None else f"{segment[0]} chain {segment[1]}"
+    return segment
+
 
 def scan_chains(design, pass_through):
     """Chains from every scan_in port, through scan flops and the macros in pass_through."""
@@ -298,8 +332,8 @@ def scan_chains(design, pass_through):
                     ends.append(pin)
             elif pin == "SI" and inst in flops:
                 loads.append(inst)
-            elif master in pass_through and pin == pass_through[master][0]:
-                loads.append(inst)
+            elif master in pass_through and macro_chain(pin, pass_through[master][0]) is not False:
+                loads.append((inst, macro_chain(pin, pass_through[master][0])))
             elif pin == "A" and master.startswith(("BUF", "INV")):
                 after = net_of.get((inst, "Y"))
                 if after and after not in seen_nets:
@@ -330,14 +364,16 @@ def scan_chains(design, pass_through):
             segment = loads[0]
             if segment in chain_of:
                 where = "loops" if chain_of[segment] == port else f"joins the chain from {chain_of[segment]}"
-                faults.append(f"the chain from {port} {where} at {segment}")
+                faults.append(f"the chain from {port} {where} at {segment_label(segment)}")
                 break
             chain_of[segment] = port
             chain["segments"].append(segment)
-            master = cells[segment][0]
-            net = net_of.get((segment, pass_through[master][1] if master in pass_through else "QN"))
+            inst = segment_instance(segment)
+            master = cells[inst][0]
+            output = macro_pin(pass_through[master][1], segment[1]) if master in pass_through else "QN"
+            net = net_of.get((inst, output))
             if net is None:
-                faults.append(f"scan segment {segment} drives nothing")
+                faults.append(f"scan segment {segment_label(segment)} drives nothing")
                 break
     return chains, flops, faults
 
@@ -382,8 +418,12 @@ def check_scan(check, design, settings, pass_through=None, plain_allowed=None, s
     missing = sorted(flops - on_chain)
     if missing:
         check.fail(f"{len(missing)} of {len(flops)} scan flops are on no chain, such as {missing[0]}")
-    for name in sorted(macros - on_chain):
-        check.fail(f"{name} is on no chain")
+    macro_segments = set()
+    for name in macros:
+        count = pass_through[cells[name][0]][3]
+        macro_segments |= {(name, index) for index in range(count)} if count else {(name, None)}
+    for segment in sorted(macro_segments - on_chain, key=lambda item: (item[0], item[1] or 0)):
+        check.fail(f"{segment_label(segment)} is on no chain")
 
     # Ends and clock domains of each chain
     ends_apart = settings.get("scan_ends_apart", [])
@@ -393,55 +433,95 @@ def check_scan(check, design, settings, pass_through=None, plain_allowed=None, s
         start, segments = chain["start"], chain["segments"]
         if chain["end"] is None:
             check.fail(f"the chain from {start} does not end at a scan_out port")
-        if segments and any(fnmatch.fnmatchcase(segments[-1], pattern) for pattern in ends_apart):
+        if segments and any(fnmatch.fnmatchcase(segment_label(segments[-1]), pattern) for pattern in ends_apart):
             check.fail(f"the chain from {start} ends on {segments[-1]}, a synchronizer's first stage")
         domains = set()
         for segment in segments:
-            master = cells[segment][0]
+            inst = segment_instance(segment)
+            master = cells[inst][0]
             clock_pin = pass_through[master][2] if master in pass_through else "CLK"
-            net = design["net_of"].get((segment, clock_pin))
+            net = design["net_of"].get((inst, clock_pin))
             domain = clock_port(design, net, memo) if net else None
             if domain is None:
-                check.fail(f"the clock of {segment} reaches no clock port")
+                check.fail(f"the clock of {segment_label(segment)} reaches no clock port")
             domains.add(domain)
         domains.discard(None)
         if len(domains) > 1:
             check.fail(f"the chain from {start} mixes the clocks {' and '.join(sorted(domains))}")
         own = sum(1 for segment in segments if segment in flops)
-        inner = [segment for segment in segments if segment in macros]
-        length = own + len(inner) * segment_length if segment_length is not None else None
-        lengths.append(length)
+        inner = [segment for segment in segments if isinstance(segment, tuple)]
+        length = None
+        if segment_length is not None and all(index in segment_length for _, index in inner):
+            length = own + sum(segment_length[index] for _, index in inner)
+        clocks = "/".join(sorted(domains)) or "no clock"
+        if len(domains) == 1:
+            lengths.append((clocks, length))
         if pass_through:
-            clocks = "/".join(sorted(domains)) or "no clock"
-            through = f", {' and '.join(inner)}" if inner else ""
+            through = f", {len(inner)} tile chains" if inner else ""
             total = f", {length} flops" if length is not None else ""
             check.details.append(f"{start} to {chain['end'] or 'nowhere'} ({clocks}): "
                                  f"{own} top flops{through}{total}")
 
     flop_count = f"{len(flops & on_chain)} of {len(flops)}"
     if not pass_through:
-        ends = "to scan_out" if chains and all(chain["end"] for chain in chains) else "not to scan_out"
+        check_tile_chains(check, chains)
         plural = "s" if len(chains) != 1 else ""
-        check.figure = f"{len(chains)} chain{plural} from scan_in {ends}, {flop_count} flops"
+        check.figure = f"{len(chains)} chain{plural}, {flop_count} flops"
+        own_lengths = [len(chain["segments"]) for chain in chains]
+        if own_lengths:
+            check.figure += f", {min(own_lengths)} to {max(own_lengths)} flops each"
         return
     check.figure = (f"{len(chains)} chains hold {flop_count} top flops and "
-                    f"{len(macros & on_chain)} of {len(macros)} tiles")
+                    f"{len(macro_segments & on_chain)} of {len(macro_segments)} tile chains")
     if segment_length is None:
-        check.details.append("tile chain length unknown, since no placed tile DEF with a whole chain was read")
-    elif lengths:
-        check.figure += f", {min(lengths)} to {max(lengths)} flops long"
-    # Balance is reported but not held yet. The hclk flops fill a short chain
-    # of their own, so another chain carries two tiles.
-    check.details.append("chain balance is reported only")
+        check.fail("the tile's chain lengths are unknown, since no placed tile DEF with whole chains was read")
+        return
+
+    # Balance among the chains of each clock
+    by_clock = {}
+    for domain, length in lengths:
+        if length is None:
+            check.fail(f"a chain of {domain} passes a tile chain that the tile DEF does not have")
+            return
+        by_clock.setdefault(domain, []).append(length)
+    for domain, counts in sorted(by_clock.items()):
+        mean = sum(counts) / len(counts)
+        over = max(counts) / mean - 1
+        check.figure += f", {domain} {len(counts)} x {min(counts)} to {max(counts)} flops ({100 * over:+.1f}%)"
+        if over > TOP_CHAIN_BALANCE:
+            check.fail(f"the longest {domain} chain of {max(counts)} flops is {100 * over:.1f}% over "
+                       f"the mean of {mean:.0f}, above {100 * TOP_CHAIN_BALANCE:g}%")
 
 
-def tile_chain_length(path):
-    """Flops on the one chain of a placed tile, or None where that chain is broken."""
+def check_tile_chains(check, chains):
+    """Chain i of a tile runs from scan_in[i] to scan_out[i], and the chains are balanced."""
+    if len(chains) != TILE_SCAN_CHAINS:
+        check.fail(f"{len(chains)} chains, the specification has {TILE_SCAN_CHAINS} per tile")
+    for chain in chains:
+        start, end = chain["start"], chain["end"]
+        if end is not None and port_order(end)[1] != port_order(start)[1]:
+            check.fail(f"the chain from {start} ends at {end}")
+    lengths = [len(chain["segments"]) for chain in chains]
+    if not lengths:
+        return
+    mean = sum(lengths) / len(lengths)
+    spread = max(lengths) - min(lengths)
+    if spread > TILE_CHAIN_BALANCE * mean:
+        check.fail(f"chains of {min(lengths)} to {max(lengths)} flops differ by {spread}, "
+                   f"above {100 * TILE_CHAIN_BALANCE:g}% of the mean of {mean:.0f}")
+
+
+def tile_chain_lengths(path):
+    """Flops on each chain of a placed tile by its index, or None where a chain is broken."""
     design = read_def(path)
     chains, _, faults = scan_chains(design, {})
-    if faults or len(chains) != 1 or chains[0]["end"] is None:
+    if faults or not chains or any(chain["end"] is None for chain in chains):
         return None
-    return len(chains[0]["segments"])
+    lengths = {}
+    for chain in chains:
+        index = port_order(chain["start"])[1]
+        lengths[None if index < 0 else index] = len(chain["segments"])
+    return lengths
 
 
 # Checks shared by both levels
@@ -800,13 +880,13 @@ def check_spine_taps(check, design, settings, layout):
 
 def top_checks(design, macros, settings, tile_def):
     layout = top_layout(design, macros, settings)
-    pass_through = {settings["tile_master"]: ("scan_in", "scan_out", "clk")}
+    pass_through = {settings["tile_master"]: ("scan_in", "scan_out", "clk", TILE_SCAN_CHAINS)}
 
     def scan(check):
-        length = None
+        lengths = None
         if tile_def and os.path.exists(tile_def):
-            length = tile_chain_length(tile_def)
-        check_scan(check, design, settings, pass_through, TOP_PLAIN_FLOPS, length)
+            lengths = tile_chain_lengths(tile_def)
+        check_scan(check, design, settings, pass_through, TOP_PLAIN_FLOPS, lengths)
 
     return [
         ("outline", lambda check: check_outline(check, design)),

@@ -6,6 +6,12 @@ synth = "build/psr_top/synth/psr_top.v"
 def = "build/psr_top/final/psr_top.def"
 gds = "build/psr_top/final/psr_top.gds"
 
+# Power from the sustained part of the workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psr_top.func.sdc"]

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the asap7 platform folder")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro of the level, repeatable")
     parser.add_argument("--macro-gds", action="append", default=[], help="GDS of a macro of the level, repeatable")
+    parser.add_argument("--allow-empty", default=None,
+                        help="regular expression of macros that have no layout and stay empty cells")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -46,7 +48,8 @@ def main():
 
     # Every placed master must have come in with its layout.
     empty = sorted({layout.cell(index).name for index in top.each_child_cell()
-                    if layout.cell(index).is_empty()})
+                    if layout.cell(index).is_empty()
+                    and not (args.allow_empty and re.fullmatch(args.allow_empty, layout.cell(index).name))})
     if empty:
         sys.exit(f"stream: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
     via_layers = [index for index in layout.layer_indexes() if re.fullmatch(r"V\d", layout.get_info(index).name)]

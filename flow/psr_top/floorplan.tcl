@@ -192,6 +192,18 @@ foreach inst [concat $tiles $banks] {
     $inst setPlacementStatus FIRM
 }
 
+# Bands of half density along the spine's edges
+# Each tile brings about 250 pins into the spine on its edge, and at full
+# density the first rows there left global routing a track short in places.
+set band_height [expr {12 * $row_height}]
+foreach {bottom top} [list $spine_bottom [expr {$spine_bottom + $band_height}] \
+        [expr {$spine_top - $band_height}] $spine_top] {
+    set band [odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round(($die_width - $core_margin) * $dbu)}] [expr {round($top * $dbu)}]]
+    $band setMaxDensity $spine_edge_density
+    $band setSoft
+}
+
 # Taps, also as end caps, in the rows that remain around the macros
 # Row pieces in the channels are too short to get a tap, so they are dropped and
 # the top's cells stay in the spine.
@@ -234,6 +246,41 @@ set_io_pin_constraint -pin_names [get_ports {rst_n hresetn ahb_* scan_* test_mod
     -region [format "top:%.3f-%.3f" [lindex $column_x 3] [expr {[lindex $column_x 4] + $tile_width}]]
 place_pins -hor_layers $edge_layers -ver_layers $north_south_layers -corner_avoidance $core_margin \
     -min_distance 2 -min_distance_in_tracks
+
+# SRAM write masks
+# Every bank's write mask is tied high, and synthesis gives all 1,024 pins one
+# tie cell. Placement repair would split it into a tie for each pin, all in the
+# spine, with 64 wires up each channel where the floorplan counts one. So each
+# bank gets a tie of its own, kept as it is, which placement puts at the
+# spine's edge beside the bank's pins.
+set shared_ties {}
+for {set index 0} {$index < 16} {incr index} {
+    set bank [dict get $bank_of [[lindex $tiles $index] getName]]
+    set pins [lmap iterm [$bank getITerms] {
+        expr {[string match {wmask_in*} [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+    }]
+    set shared [[lindex $pins 0] getNet]
+    lappend shared_ties $shared
+    set driver [lindex [lmap iterm [$shared getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+
+    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] wmask_tie_$index]
+    set net [odb::dbNet_create $block wmask_$index]
+    [$tie findITerm [[$driver getMTerm] getName]] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+foreach net [lsort -unique $shared_ties] {
+    if {[llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $driver
+    }
+}
+global_connect
 
 scan_swap scan_en
 

@@ -10,13 +10,6 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 flow_hook place
 
-# Global placement
-global_placement -timing_driven -density $place_density
-estimate_parasitics -placement
-report_stage 2_1_global_place
-save_stage 2_1_global_place
-
-# Scan chains by location, then placement of the changed nets
 set tiles {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $tile_master} {
@@ -24,6 +17,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set tiles [lmap item [lsort -dictionary -index 0 $tiles] { lindex $item 1 }]
+scan_join_tile_chains $tiles
+
+# Global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_stage 2_1_global_place
+save_stage 2_1_global_place
+
+# Scan chains by location, then placement of the changed nets
 top_scan_stitch $tiles $scan_band $scan_ends_apart
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
@@ -42,6 +44,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage 2_place
+
+# The half-density bands along the spine's edges serve global placement alone.
+# They go now, since a DEF that has a soft and partial blockage both is refused
+# by other readers.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 save_stage 2_place
 
 # Stall into every tile

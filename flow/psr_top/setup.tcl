@@ -27,10 +27,12 @@ if {[info exists ::env(TILE_VIEWS)]} {
 set bank_master fakeregfile_128x64
 set bank_lib $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 set macro_lefs [list $tile_views/psr_tile.lef $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef]
-# The SRAM has a typical view only, which both corners take.
+# The SRAM has a typical view only, which both corners take. A session with
+# both corners reads a copy under another library name for FF, since the timer
+# refuses to read one library twice.
 set macro_libs [dict create \
     SS [list $tile_views/psr_tile_SS.lib $bank_lib] \
-    FF [list $tile_views/psr_tile_FF.lib $bank_lib]]
+    FF [list $tile_views/psr_tile_FF.lib $build/views/${bank_master}_FF.lib]]
 
 # Floorplan
 set site asap7sc7p5t
@@ -49,6 +51,7 @@ set row_min_width 14.0
 set plain_channel 4.32
 set middle_channel 8.64
 set bank_stack_gap 1.08
+set spine_edge_density 50
 
 # Track use for the spine and the bank channels
 set spine_layers {M4 M6}
@@ -73,3 +76,46 @@ set place_density 0.70
 # would be read straight off a crossing.
 set scan_band 4.32
 set scan_ends_apart {*_sync.stage1_q*}
+
+# Clock tree
+# The trunk and the taps are built by hand in LVT. Below the taps the tree
+# builder balances the top's registers against the tiles' clock pins, whose
+# internal insertion the tile's Liberty gives.
+set clock_wire_layer M5
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set bank_clock_buffer BUFx8_ASAP7_75t_L
+set bank_chain_buffer BUFx2_ASAP7_75t_L
+set bank_chain_step 12
+set bank_chain_limit 16
+set sram_clock_offset 40
+set insertion_limit 595
+set skew_limit 100
+set hold_margin 6
+
+# Routing
+# Global routing leaves a tenth of each layer's tracks to detailed routing,
+# but none of M4's. The tiles' pins come up into the spine's edges and the
+# banks' pins sit on M4, so at their corners M4 ended a track over, while
+# detailed routing had room to spare there.
+set route_adjustment 0.10
+set route_adjustment_layers {M2-M3 M5-M7}
+# Slack that repair on routed estimates and wires keeps in hand, since
+# sign-off extracts the wires anew
+set route_setup_margin 10
+set route_hold_margin 3
+
+# Fill
+# Fillers only, of both flavors in use: the kit's decap cells have M1 shapes
+# that can break spacing to wires already routed.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Power bumps
+# The supply comes in at bumps on a square grid over the die, VDD and VSS
+# alternating, each centred on an M9 strap of its own net. The final stage
+# writes their places for the integration notes and the drop analysis.
+set bump_pitch 32.4
+set bump_pad 16.0
+set bump_feeds 3

@@ -1,0 +1,90 @@
+# psr_top fill, final database, hand-off files, bumps and the drop of the top's own cells
+
+source flow/lib/util.tcl
+source flow/lib/load.tcl
+source flow/psr_top/clock_report.tcl
+
+load_stage 5_route
+flow_hook final
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set final $build/final
+file mkdir $final
+save_stage 6_final
+write_def $final/$design.def
+write_verilog $final/$design.v
+write_sdc $final/$design.sdc
+
+# Timing on extracted parasitics at each loaded corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$design.spef
+read_spef $final/$design.spef
+report_insertion $build/reports/6_final_clock.rpt
+report_stage 6_final
+
+# Bumps
+# Columns and rows stand a bump pitch apart, centred in the die, and each bump
+# sits on the nearest M9 strap of its net. Each feeds its strap at points
+# spread over its pad.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set straps [dict create]
+foreach supply {VDD VSS} {
+    set xs {}
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend xs [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+            }
+        }
+    }
+    dict set straps $supply [lsort -real -unique $xs]
+}
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set columns [expr {int(floor($die_width / $bump_pitch))}]
+set rows [expr {int(floor($die_height / $bump_pitch))}]
+set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_row [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set bumps {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set supply [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        set x [expr {$first_column + $column * $bump_pitch}]
+        set nearest [lindex [lsort -real -index 0 [lmap strap [dict get $straps $supply] {
+            list [expr {abs($strap - $x)}] $strap
+        }]] 0 1]
+        lappend bumps [list $supply $nearest [expr {$first_row + $row * $bump_pitch}]]
+    }
+}
+set out [open $final/bumps.tsv w]
+puts $out "# power bumps of $design: net, centre x and y in um, pad $bump_pad um; written by flow/psr_top/final.tcl"
+puts $out [join {net x_um y_um} \t]
+foreach bump $bumps {
+    puts $out [format "%s\t%.3f\t%.3f" {*}$bump]
+}
+close $out
+
+# Drop of the top's own cells and banks at the bumps
+# The platform gives M8 and M9 no resistance, so they get the extraction
+# rules' values. The tiles' own power is left out here and comes in at sign-off.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set voltage [dict get {SS 0.63 TT 0.70 FF 0.77} $corner]
+foreach supply {VDD VSS} {
+    set path $build/reports/bumps_$supply.vsrc
+    set out [open $path w]
+    foreach bump $bumps {
+        lassign $bump net x y
+        if {$net eq $supply} {
+            puts $out [format "%.3f, %.3f, %.1f, %.2f" $x $y $bump_pad [expr {$supply eq "VDD" ? $voltage : 0.0}]]
+        }
+    }
+    close $out
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    analyze_power_grid -net $supply {*}$scene -vsrc $path -voltage_file $build/reports/6_final_$supply.voltage.csv
+}
