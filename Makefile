@@ -14,3 +14,8 @@ include flow/dft.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Whole sign-off of both levels and the project's own checks, outside CI
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
