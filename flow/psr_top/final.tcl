@@ -27,8 +27,8 @@ report_stage 6_final
 
 # Bumps
 # Columns and rows stand a bump pitch apart, centred in the die, and each bump
-# sits on the nearest M9 strap of its net. Each feeds its strap at points
-# spread over its pad.
+# is centred on the nearest M9 strap of its net. It feeds every strap of its
+# net under its pad, at points spread over the pad's height.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set straps [dict create]
@@ -69,6 +69,27 @@ foreach bump $bumps {
 }
 close $out
 
+set feeds {}
+set spread [expr {$bump_pad / 2 - 1.0}]
+foreach bump $bumps {
+    lassign $bump supply x y
+    foreach strap [dict get $straps $supply] {
+        if {abs($strap - $x) > $bump_pad / 2} {
+            continue
+        }
+        for {set point 0} {$point < $bump_feeds} {incr point} {
+            lappend feeds [list $supply $strap [expr {$y - $spread + 2 * $spread * $point / ($bump_feeds - 1)}]]
+        }
+    }
+}
+set out [open $final/bump_feeds.tsv w]
+puts $out "# feed points of the power bumps on M9: net, x and y in um; written by flow/psr_top/final.tcl"
+puts $out [join {net x_um y_um} \t]
+foreach feed $feeds {
+    puts $out [format "%s\t%.3f\t%.3f" {*}$feed]
+}
+close $out
+
 # Drop of the top's own cells and banks at the bumps
 # The platform gives M8 and M9 no resistance, so they get the extraction
 # rules' values. The tiles' own power is left out here and comes in at sign-off.
@@ -78,10 +99,10 @@ set voltage [dict get {SS 0.63 TT 0.70 FF 0.77} $corner]
 foreach supply {VDD VSS} {
     set path $build/reports/bumps_$supply.vsrc
     set out [open $path w]
-    foreach bump $bumps {
-        lassign $bump net x y
+    foreach feed $feeds {
+        lassign $feed net x y
         if {$net eq $supply} {
-            puts $out [format "%.3f, %.3f, %.1f, %.2f" $x $y $bump_pad [expr {$supply eq "VDD" ? $voltage : 0.0}]]
+            puts $out [format "%.3f, %.3f, 1.6, %.2f" $x $y [expr {$supply eq "VDD" ? $voltage : 0.0}]]
         }
     }
     close $out
