@@ -410,9 +410,14 @@ The sixteen chains of the top are laid out as follows. Chain 15 holds the
 register, about 48,300 with the tiles' 2,786 each. Fifteen chains cannot take
 sixteen tiles whole without one chain of two tiles, twice the mean. Each tile
 therefore has four chains of about 700 flops (``TILE_SCAN_CHAINS``), stitched
-by location inside the tile, and each top chain takes four or five tile
-chains and a share of the top's own ``clk`` registers. The longest chain is
-then within about 10% of the mean of 3,220. In
+by location inside the tile. The RTL joins the 64 tile chains in tile order,
+west to east: top chain ``c`` starts at tile chain ``64c/15`` (rounded down)
+and runs through the tile chains up to the next chain's start, so chains 3,
+7, 11 and 14 take five tile chains and the others four. Because the joins are
+in the RTL, the equivalence of the final netlist covers every tile's scan
+input. The layout then appends the top's own ``clk`` registers, stitched by
+location, to the eleven chains of four tile chains, and stitches the ``hclk``
+chain. The longest chain is then within about 10% of the mean of 3,220. In
 mode ``shift`` both ``scan_en`` and ``test_mode`` are 1.
 
 Sizes

@@ -60,7 +60,10 @@ module psr_top
   // Scan
   input  logic                 scan_en,
   input  logic                 test_mode,
+  // Scan input 15 starts the hclk chain, which the layout stitches.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TILES-1:0]     scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TILES-1:0]     scan_out
 );
 
@@ -352,12 +355,30 @@ module psr_top
     .read_data(read_data)
   );
 
-  // Tiles and banks
-  // The tiles' scan outputs are left open until the chains are stitched by
-  // location after placement.
+  // Scan chains through the tiles
+  // The fifteen clk chains take the tiles' own chains in tile order, west to
+  // east, four or five each. The layout appends the top's own clk flops to the
+  // chains of four and stitches the hclk chain, so the last tile chain of each
+  // chain is left open here, and so is scan input 15.
+  localparam int TILE_CHAINS = TILES * TILE_SCAN_CHAINS;
+  localparam int CORE_CHAINS = TILES - 1;
+
+  logic [TILE_CHAINS-1:0] tile_scan_in;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [TILE_SCAN_CHAINS-1:0] tile_scan_out [TILES];
+  logic [TILE_CHAINS-1:0] tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar chain = 0; chain < CORE_CHAINS; chain++) begin : g_scan_chain
+    localparam int FIRST = chain * TILE_CHAINS / CORE_CHAINS;
+    localparam int NEXT = (chain + 1) * TILE_CHAINS / CORE_CHAINS;
+
+    assign tile_scan_in[FIRST] = scan_in[chain];
+    for (genvar segment = FIRST + 1; segment < NEXT; segment++) begin : g_segment
+      assign tile_scan_in[segment] = tile_scan_out[segment - 1];
+    end
+  end
+
+  // Tiles and banks
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     logic [63:0] acc_data;
@@ -379,8 +400,8 @@ module psr_top
       .acc_data(acc_data),
       .result(result),
       .scan_en(scan_en),
-      .scan_in({TILE_SCAN_CHAINS{scan_in[tile]}}),
-      .scan_out(tile_scan_out[tile])
+      .scan_in(tile_scan_in[TILE_SCAN_CHAINS*tile +: TILE_SCAN_CHAINS]),
+      .scan_out(tile_scan_out[TILE_SCAN_CHAINS*tile +: TILE_SCAN_CHAINS])
     );
 
     psr_sram u_bank (

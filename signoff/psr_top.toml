@@ -68,8 +68,45 @@ modes = ["shift"]
 input_ns = [0.0, 0.80]
 output_ns = [0.0, 0.80]
 
+# Clock-domain crossings, as the specification's table of crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_regs.read_request", "u_counters.read_ack", "core_rst_n"]
+reason = "two-flop synchronizers: the enable and the read request into clk, the read acknowledge and the core reset state into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.slices", "u_regs.chain"]
+reason = "configuration is static while CTRL.ENABLE is low and is captured when the synchronized enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_select"]
+reason = "the select is held by the AHB side while the synchronized read request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.read_data"]
+reason = "the read data is held by the core while the synchronized acknowledge is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "reset synchronizer of the core reset, asserted at once and released after two edges of clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the core reset synchronizer's clear asserts at once, so the stall, ready and port registers that read it take their reset value at the next edge; release is synchronized by its two stages"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave treats both alike (interface, AHB-Lite port)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile[*].u_tile/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, which rewires the top's ports and the tiles' chain inputs"

@@ -3,6 +3,7 @@
 source flow/lib/util.tcl
 source flow/lib/load.tcl
 source flow/psr_top/clock_report.tcl
+source flow/psr_top/scan.tcl
 
 load_stage 3_cts
 foreach layers $route_adjustment_layers {
@@ -18,12 +19,31 @@ report_stage 4_1_global_route
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+scan_repair_enable_tree scan_en $scan_enable_slew_margin
 detailed_placement
 check_placement -verbose
 
 # The repairs add buffers along the spine's edges, where an incremental route
-# left some edges a track over, so the design is routed again in full.
-global_route -congestion_report_file $build/reports/congestion_repair.rpt -congestion_iterations 200 -verbose
+# left some edges a track over, so the design is routed again in full. Where a
+# gcell still ends a track over the share kept for detailed routing, the route
+# is made again with less of the share, down to none: the detailed router has
+# always had room there.
+set report $build/reports/congestion_repair.rpt
+foreach share [list $route_adjustment [expr {$route_adjustment / 2}] 0.0] {
+    foreach layers $route_adjustment_layers {
+        set_global_routing_layer_adjustment $layers $share
+    }
+    with_output_to_variable text [list global_route -congestion_report_file $report -congestion_iterations 200 -verbose]
+    puts $text
+    set overflow [lindex [regexp -all -inline -line {^Total .* (\d+)\s*$} $text] end]
+    puts [format "global route with %.0f%% of the tracks kept back: %d gcell edges over" [expr {100 * $share}] $overflow]
+    if {!$overflow} {
+        break
+    }
+}
+if {$overflow} {
+    error "global routing ends with $overflow gcell edges over their capacity"
+}
 
 estimate_parasitics -global_routing
 report_insertion $build/reports/4_global_route_clock.rpt

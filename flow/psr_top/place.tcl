@@ -10,30 +10,23 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 flow_hook place
 
-set tiles {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $tile_master} {
-        lappend tiles [list [$inst getName] $inst]
-    }
-}
-set tiles [lmap item [lsort -dictionary -index 0 $tiles] { lindex $item 1 }]
-scan_join_tile_chains $tiles
-
 # Global placement
+set scan_groups [scan_tile_groups]
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_stage 2_1_global_place
 save_stage 2_1_global_place
 
 # Scan chains by location, then placement of the changed nets
-top_scan_stitch $tiles $scan_band $scan_ends_apart
+top_scan_stitch $scan_groups $scan_band $scan_ends_apart
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 save_stage 2_2_scan
 
-# Port buffers, then slew, capacitance and fanout, the scan enable tree included
+# Port buffers, then slew, capacitance and fanout, and the scan enable's tree
 buffer_ports
 repair_design
+scan_repair_enable_tree scan_en $scan_enable_slew_margin
 estimate_parasitics -placement
 report_stage 2_3_repair_design
 save_stage 2_3_repair_design

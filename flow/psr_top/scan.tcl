@@ -41,21 +41,6 @@ proc scan_flops_of {port} {
     return $found
 }
 
-# Tile chains, as {x y {tile index}} at the tile's scan input pin
-proc scan_tile_segments {tiles} {
-    set found {}
-    foreach tile $tiles {
-        foreach iterm [$tile getITerms] {
-            if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
-                set box [$iterm getBBox]
-                lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2}] [list $tile $index]]
-            }
-        }
-    }
-    return $found
-}
-
 # Snake order: bands of the given height from south to north, x alternating.
 # Items are {x y payload}, and the payloads come back in chain order.
 proc scan_snake {items band} {
@@ -144,73 +129,68 @@ proc scan_drive_output {port net} {
     $output connect $net
 }
 
-# The RTL ties all four scan inputs of a tile to one port until stitching,
-# which the timer refuses on a timing model. Until the stitch, each tile's
-# chains are joined in series behind that port instead.
-proc scan_join_tile_chains {tiles} {
-    foreach tile $tiles {
-        set index 1
-        while {[set input [$tile findITerm "scan_in\[$index\]"]] ne "NULL"} {
-            set output [$tile findITerm "scan_out\[[expr {$index - 1}]\]"]
-            set net [$output getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create [ord::get_db_block] "scan_[$tile getName]_[expr {$index - 1}]"]
-                $output connect $net
+# Tile chains of one top chain, in the order that the RTL joins them, as
+# {tile index} from the chain's scan input. It must run before placement,
+# which may buffer the joins.
+proc scan_tile_group {port} {
+    set group {}
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+                set tile [$iterm getInst]
+                lappend group [list $tile $index]
+                set next [[$tile findITerm "scan_out\[$index\]"] getNet]
+                break
             }
-            $input disconnect
-            $input connect $net
-            incr index
         }
+        set net $next
     }
+    return $group
 }
 
-# The last chain holds the hclk flops alone. The other chains take the tiles'
-# own chains west to east, in groups of four or five, so that the five-chain
-# groups are spread along the spine. The top's clk flops are shared, also west
-# to east, among the groups of four alone, because a group of five tile chains
-# is already longer than the mean.
-# A chain enters its tiles first, straight from its scan input. A tile's scan
-# input fed by a top flop whose output also reaches that tile is refused by the
-# timer, which cannot tell the tile's model that both pins switch together.
-proc top_scan_stitch {tiles band ends_apart} {
-    set block [ord::get_db_block]
-    set chains [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
-    set core_chains [expr {$chains - 1}]
-
-    # Tile pins come off the ties to the top's scan inputs.
-    set segments [lsort -integer -index 0 [lsort -integer -index 1 [scan_tile_segments $tiles]]]
-    foreach segment $segments {
-        lassign [lindex $segment 2] tile index
-        [$tile findITerm "scan_in\[$index\]"] disconnect
-    }
-
+proc scan_tile_groups {} {
+    set chains [llength [lsearch -all [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] {scan_in\[*}]]
     set groups {}
-    set short_groups 0
-    for {set chain 0} {$chain < $core_chains} {incr chain} {
-        set first [expr {$chain * [llength $segments] / $core_chains}]
-        set next [expr {($chain + 1) * [llength $segments] / $core_chains}]
-        lappend groups [lrange $segments $first [expr {$next - 1}]]
-        set smallest [expr {[llength $segments] / $core_chains}]
-        if {$next - $first == $smallest} {
-            incr short_groups
-        }
+    for {set chain 0} {$chain < $chains - 1} {incr chain} {
+        lappend groups [scan_tile_group "scan_in\[$chain\]"]
     }
+    return $groups
+}
+
+# The RTL joins the tiles' own chains into the fifteen clk chains, four or
+# five each, west to east. The top's clk flops are shared, also west to east,
+# among the chains of four tile chains alone, because a chain of five is
+# already longer than the mean, and follow the last tile chain. The last chain
+# holds the hclk flops alone.
+proc top_scan_stitch {groups band ends_apart} {
+    set block [ord::get_db_block]
+    set core_chains [llength $groups]
+    set sizes [lmap group $groups { llength $group }]
+    set smallest [tcl::mathfunc::min {*}$sizes]
+    set short_groups [llength [lsearch -all $sizes $smallest]]
 
     set core_flops [lsort -integer -index 0 [scan_flops_of clk]]
     set shared 0
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set group [lindex $groups $chain]
+        lassign [lindex $group end] tile index
+        set output [$tile findITerm "scan_out\[$index\]"]
+        set tail [$output getNet]
+        if {$tail eq "NULL"} {
+            set tail [odb::dbNet_create $block "scan_[$tile getName]_$index"]
+            $output connect $tail
+        }
         set share {}
-        if {[llength $group] == [llength $segments] / $core_chains} {
+        if {[llength $group] == $smallest} {
             set first [expr {$shared * [llength $core_flops] / $short_groups}]
             set next [expr {($shared + 1) * [llength $core_flops] / $short_groups}]
             set share [lrange $core_flops $first [expr {$next - 1}]]
             incr shared
         }
-        set order [concat [scan_snake $group $band] [scan_snake $share $band]]
-        set order [scan_keep_off_end $order $ends_apart]
-        set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        scan_drive_output "scan_out\[$chain\]" [scan_chain $input $order]
+        set order [scan_keep_off_end [scan_snake $share $band] $ends_apart]
+        scan_drive_output "scan_out\[$chain\]" [scan_chain $tail $order]
         puts "scan chain $chain: [llength $group] tile chains, [llength $share] top flops"
     }
 
@@ -219,4 +199,44 @@ proc top_scan_stitch {tiles band ends_apart} {
     set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
     scan_drive_output "scan_out\[$chain\]" [scan_chain $input $order]
     puts "scan chain $chain: [llength $order] hclk flops"
+}
+
+# Slew repair of the scan enable's buffer tree alone
+# Case analysis holds scan_en in both modes, so repair takes its net for a
+# constant and leaves its slew alone. Here the case analysis is lifted, and
+# every net and cell outside the tree is held, so that nothing else moves.
+proc scan_repair_enable_tree {port slew_margin} {
+    set block [ord::get_db_block]
+    set tree [dict create]
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        dict set tree [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$inst getMaster] isCore] && [string match BUF* [[$inst getMaster] getName]]} {
+                dict set tree [$inst getName] 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+
+    set held {}
+    foreach object [concat [$block getNets] [$block getInsts]] {
+        if {![dict exists $tree [$object getName]] && ![$object isDoNotTouch]} {
+            $object setDoNotTouch 1
+            lappend held $object
+        }
+    }
+    unset_case_analysis [get_ports $port]
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports $port]
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
 }

@@ -76,6 +76,7 @@ set place_density 0.70
 # would be read straight off a crossing.
 set scan_band 4.32
 set scan_ends_apart {*_sync.stage1_q*}
+set scan_enable_slew_margin 20
 
 # Clock tree
 # The trunk and the taps are built by hand in LVT. Below the taps the tree
