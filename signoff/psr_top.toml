@@ -1,4 +1,4 @@
-include = "signoff/psr_top.limits.toml"
+include = ["signoff/psr_top.limits.toml", "signoff/psr_top.bumps.toml"]
 design = "design.json"
 
 [files]

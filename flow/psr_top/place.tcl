@@ -25,6 +25,16 @@ save_stage 2_2_scan
 
 # Port buffers, then slew, capacitance and fanout, and the scan enable's tree
 buffer_ports
+
+# Port buffers stay in place: the routed repairs took out a few input buffers
+# when they were free to. The clock ports and the scan enable are built by
+# their own trees.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk scan_en}} {
+        $net setDoNotTouch 1
+    }
+}
 repair_design
 scan_repair_enable_tree scan_en $scan_enable_slew_margin
 estimate_parasitics -placement
