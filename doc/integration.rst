@@ -52,3 +52,23 @@ Clocks
 
 ``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz, asynchronous to it. In scan
 shift both run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Power and bumps
+---------------
+
+The fabric has one supply, ``VDD`` at 0.7 V nominal, and ground ``VSS``. The
+top's grid carries both on M8 and M9 straps 1.6 um wide at a 7.2 um pitch,
+M9 running north to south, and reaches each tile through M7 straps that cross
+the tile's M6 power pins. The supply is taken from 80 bumps on a square grid
+of 32.4 um, 10 columns by 8 rows centred in the die, with ``VDD`` and
+``VSS`` alternating along each row and from row to row. Each bump has a pad
+of 16 um and sits centred on an M9 strap of its own net, so it joins every
+strap of that net under its pad. The flow writes the bumps' centres to
+``bumps.tsv`` beside the final GDS (net, x and y in um from the die's lower
+left corner), which is the list the package must match.
+
+The static drop is shared as 1% of the supply inside a tile and 2% in the
+top, against the specification's 3% per rail. The top's sign-off computes its
+drop with these bumps as the only sources, each feeding its straps at three
+points over the pad's height. The SRAM banks are counted at 5 mW each, and
+each tile with the power of its own sign-off run.

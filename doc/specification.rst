@@ -498,6 +498,22 @@ top, within the cap of 595 ps. The top's own registers are balanced to the
 tiles' mean arrival, so that skew is within 100 ps over every flop of every
 instance.
 
+The SRAM banks are clocked 40 ps ahead of the top's registers, measured as
+the mean arrival at the fast corner. Every bank input needs 50 ps of hold
+after its clock at every corner, and its read data leaves 218 ps after it.
+The inputs come from spine registers and, for the write data, from the
+tiles' result registers, both launched about on the registers' mean. With
+the bank's clock 40 ps early, a path into a bank meets hold once its own
+clock-to-output and wire reach 10 ps instead of 50 ps, so hold repair at the
+1,280 timed bank inputs (80 a bank) stays small. The read
+data gains the same 40 ps on its way into the tile's ``acc_data``, and the
+writes lose it, which their budget covers (a tile's ``result`` has 500 ps to
+the bank or the east register). The offset is made by a chain of small
+buffers per tile column between the column's tap and the banks, lengthened
+one buffer at a time until the banks' mean arrival at the fast corner reaches
+the registers' mean less 40 ps. At the slow corner the same chain gives about
+70 ps, which the write paths also cover.
+
 Timing budgets
 --------------
 
