@@ -153,10 +153,3 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
 		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
 		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/draw_layout.tcl)
 
-# Sign-off's power sources from the bumps' feed points, committed in signoff/
-.PHONY: bump-sources bump-sources-check
-bump-sources: $(TOP_BUILD)/6_final.odb
-	python3 scripts/bump_sources.py $(TOP_BUILD)/final/bump_feeds.tsv signoff/$(TOP).bumps.toml
-
-bump-sources-check: $(TOP_BUILD)/6_final.odb
-	python3 scripts/bump_sources.py --check $(TOP_BUILD)/final/bump_feeds.tsv signoff/$(TOP).bumps.toml

@@ -42,7 +42,6 @@ mkdir -p "$logs"
 step "tile to GDS" make tile-final tile-abstract
 step "tile sign-off" signoff_step $logs/psr_tile.log signoff/psr_tile.toml
 step "top to GDS" make top-final
-step "bump sources up to date" make bump-sources-check
 step "top sign-off" signoff_step $logs/psr_top.log signoff/psr_top.toml
 step "flat timing, stall and clock reports" make -k reports REPORT_LAYOUT=final
 step "scan shift" make scan-shift

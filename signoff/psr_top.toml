@@ -1,4 +1,4 @@
-include = ["signoff/psr_top.limits.toml", "signoff/psr_top.bumps.toml"]
+include = "signoff/psr_top.limits.toml"
 design = "design.json"
 
 [files]
@@ -107,6 +107,6 @@ reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave treats both alike 
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile[*].u_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement, which rewires the top's ports and the tiles' chain inputs"
+reason = "scan chains are stitched by location after the first global placement"

@@ -13,17 +13,6 @@ check_placement -verbose
 
 set final $build/final
 file mkdir $final
-save_stage 6_final
-write_def $final/$design.def
-write_verilog $final/$design.v
-write_sdc $final/$design.sdc
-
-# Timing on extracted parasitics at each loaded corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$design.spef
-read_spef $final/$design.spef
-report_insertion $build/reports/6_final_clock.rpt
-report_stage 6_final
 
 # Bumps
 # Columns and rows stand a bump pitch apart, centred in the die, and each bump
@@ -38,6 +27,7 @@ foreach supply {VDD VSS} {
         foreach box [$swire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
                 lappend xs [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+                set strap_width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
             }
         }
     }
@@ -89,6 +79,42 @@ foreach feed $feeds {
     puts $out [format "%s\t%.3f\t%.3f" {*}$feed]
 }
 close $out
+
+# Supply pins at the bumps
+# The top's supply pins are the pieces of M9 strap under each bump's pad, so
+# that the drop is taken from the bumps and not from the whole length of the
+# straps.
+set m9 [[$block getTech] findLayer M9]
+foreach supply {VDD VSS} {
+    foreach bpin [[$block findBTerm $supply] getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+}
+foreach bump $bumps {
+    lassign $bump supply x y
+    foreach strap [dict get $straps $supply] {
+        if {abs($strap - $x) > $bump_pad / 2} {
+            continue
+        }
+        set bpin [odb::dbBPin_create [$block findBTerm $supply]]
+        $bpin setPlacementStatus FIRM
+        odb::dbBox_create $bpin $m9 \
+            [expr {round(($strap - $strap_width / 2) * $dbu)}] [expr {round(($y - $bump_pad / 2) * $dbu)}] \
+            [expr {round(($strap + $strap_width / 2) * $dbu)}] [expr {round(($y + $bump_pad / 2) * $dbu)}]
+    }
+}
+
+save_stage 6_final
+write_def $final/$design.def
+write_verilog $final/$design.v
+write_sdc $final/$design.sdc
+
+# Timing on extracted parasitics at each loaded corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$design.spef
+read_spef $final/$design.spef
+report_insertion $build/reports/6_final_clock.rpt
+report_stage 6_final
 
 # Drop of the top's own cells and banks at the bumps
 # The platform gives M8 and M9 no resistance, so they get the extraction
