@@ -10,8 +10,25 @@ psr_tile,excepted_endpoints,0
 psr_tile,exceptions,2
 psr_tile,hold_slack_ns,0.005425
 psr_tile,period_ns,1
-psr_tile,power_mw,6.23503
+psr_tile,power_mw,6.91765
 psr_tile,setup_slack_ns,0.024807
 psr_tile,synth_cells,10956
 psr_tile,timed_endpoints,11348
 psr_tile,wire_length_um,56954.8
+psr_top,bench_merge_latency_cycles,13
+psr_top,bench_merge_rate_pct,100
+psr_top,bench_workload_end_ns,3058
+psr_top,bench_workload_start_ns,229
+psr_top,cell_area_um2,4200.73
+psr_top,core_area_um2,19794.7
+psr_top,die_area_um2,93198.4
+psr_top,excepted_endpoints,518
+psr_top,exceptions,16
+psr_top,hold_slack_ns,0.005492
+psr_top,max_delays_ns,1
+psr_top,period_ns,1
+psr_top,power_mw,305.943
+psr_top,setup_slack_ns,0.046446
+psr_top,synth_cells,9347
+psr_top,timed_endpoints,27945
+psr_top,wire_length_um,779254
