@@ -434,6 +434,15 @@ correct the planned tile size to the measured count instead of padding the
 tile. The figures of the flow's own synthesis are recorded in the run
 records.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3a0a3f2, in which the RTL last changed to join
+the tiles' scan chains. From here an RTL change needs a reason from a report,
+a review or a failing test. The outline is fixed at freeze as the die of
+352.944 x 264.060 um (1.34 to 1, longer east to west) that the floorplan below
+derives from the tile's measured area at 60% utilization.
+
 Floorplan
 ---------
 
@@ -463,8 +472,11 @@ The tile's SRAM pins lie level with the bank against the spine, so the read
 data of the east column's bank, which stands just beyond it, runs about
 35 um along the channel to its tile. The channel width counts those wires.
 
-The first placed floorplan, from the tile's measured outline of 35.4 x
-101.5 um, has these figures (run record of the first placement):
+The tile's outline of 35.424 x 101.52 um was sized from its placed cell
+area at 60% utilization, and its final layout holds 2,098.6 um2 of cells
+(fillers aside) in a core of 3,449.5 um2, 60.8% (run record: Flat timing and
+reports of the final layouts). The first placed floorplan, from that
+outline, has these figures (run record of the first placement):
 
 ============================ ==========================================
 item                         figure
