@@ -319,6 +319,10 @@ synchronizer in the clock that they serve. Every other register uses a
 synchronous reset or none, because the ASAP7 scan flop has no asynchronous
 reset. Both clocks must run while either reset is asserted.
 
+With ``CTRL.ENABLE`` set, ``loc_ready`` rises at the fourth ``clk`` edge
+after ``rst_n`` is released: two synchronizer stages, the reset distribution
+register and the intake register.
+
 The core reset ``rst_n`` alone clears the row pipeline's valid bits, the west
 port register, the store pointers and count, the arrival counters, the east
 credit count (to ``LINK_ENTRIES``), the credit pulse, the running state and
