@@ -240,6 +240,43 @@ def case_arith_corners(seed):
     return case
 
 
+def nan_payload(index):
+    """A NaN whose fraction has bit index % 23 alone, of either sign."""
+    bit = index % 23
+    return (index // 23 + bit) % 2 << 31 | 0xFF << 23 | 1 << bit
+
+
+def case_nan_payloads(seed):
+    """NaNs of a single fraction bit, one operand at a time."""
+    # Each column of a row gets at most one NaN operand, so that a unit which
+    # misses one fraction bit of its NaN test returns an infinity instead.
+    case = Case("nan_payloads", seed, 0, [2, 1, 1, 1],
+                "NaNs of one fraction bit as s, local, nbr and acc")
+    scale_rows = 0
+    for row in range(ROWS):
+        kind = row % 4
+        plant = [nan_payload(row + column) if kind == 2 else ONE for column in range(COLUMNS)]
+        case.add_local(0, 0, row, ONE, plant)
+    for slot in range(SLOTS):
+        kslice = 1 if slot == 0 else 0
+        for row in range(ROWS):
+            kind = row % 4
+            scale = ONE
+            if kind == 0:
+                scale = nan_payload(scale_rows)
+                scale_rows += 1
+            local = [nan_payload(row + column + slot) if kind == 1 else ONE for column in range(COLUMNS)]
+            case.add_local(kslice, slot, row, scale, local)
+
+    tags, _ = west_plan(case, link_entries_default())
+    case.west_rows = []
+    for tag in tags:
+        row = tag & (ROWS - 1)
+        data = [nan_payload(row + column + 3) if row % 4 == 3 else ONE for column in range(COLUMNS)]
+        case.west_rows.append(psr_model.WestRow(tag, data))
+    return case
+
+
 def tie_local(rng):
     # 3.0 times 1 + odd * 2^-23 below 4/3 needs one bit more than binary32
     fraction = rng.randrange(0, (1 << 23) // 3) | 1
@@ -500,6 +537,7 @@ def all_cases(base_seed, link_entries):
     cases = [
         case_arith_corners(seed + 1),
         case_arith_rounding(seed + 2),
+        case_nan_payloads(seed + 14),
         case_interleave(seed + 3),
         case_slices(seed + 4, 1, 3),
         case_slices(seed + 5, 2, 2),
