@@ -64,3 +64,7 @@ so the top's flat timing decides whether it holds there. The KLayout deck ran
 on 36 of the 44 windows of 10 um, and 12,741 markers of 11 rules that stock
 blocks also break were not judged. LVS traced metal and vias only, since the
 kit has no LVS deck.
+
+The routed tile is drawn in ``runs/psr_tile_route.png`` (``make
+tile-draw-routed``, from the final DEF of this layout), with its datapath pins
+at the top edge, which faces the spine in the lower row.
