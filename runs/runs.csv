@@ -5,4 +5,4 @@ tile_four_chains,psr_tile,placement,41.5,0,14.4 (SS ideal clocks),not routed,not
 tile_first_route,psr_tile,sign-off (PASS),24.8,0,5.4 (FF),0,0,2071.4,psr_tile_first_route.rst
 top_first_route,psr_top,sign-off (PASS),46.4,0,5.5 (FF),0,0,66290.2,psr_top_first_route.rst
 flat_final,psr_top with 16 tiles,flat timing of the final layouts,24.5,0,6.6 (FF),--,--,--,flat_final_reports.rst
-release_a8fdc68,psr_tile and psr_top,make signoff from a clean checkout (PASS),46.4 (top),0,5.5 (top FF),0,0,--,release_signoff.rst
+release_dac85c3,psr_tile and psr_top,make signoff from a clean checkout (PASS),46.4 (top),0,5.5 (top FF),0,0,--,release_signoff.rst
