@@ -3,7 +3,7 @@ Four scan chains in the tile
 
 State: commit "Four scan chains per tile for balanced top chains" with the
 flow changes of this record in the working tree, run with ``make tile-place
-tile-abstract tile-check-floorplan tile-eqcheck``.
+tile-abstract tile-check-floorplan tile-equivalence``.
 
 The RTL change gave the tile four scan inputs and outputs
 (``TILE_SCAN_CHAINS``), and the flow still stitched one chain from a scalar

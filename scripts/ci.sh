@@ -47,7 +47,7 @@ step "tile function" signoff_step $logs/tile_function.log signoff/psr_tile.toml 
     --only lock,design,bench --out build/signoff/ci_tile_function
 step "tile flow through placement" make tile-place tile-abstract
 step "tile floorplan check" make tile-check-floorplan
-step "tile equivalence" make tile-eqcheck
+step "tile equivalence" make tile-equivalence
 step "tile early sign-off" signoff_step $logs/tile_early.log signoff/psr_tile.toml \
     --early build/psr_tile/2_place.def --out build/signoff/ci_tile_early
 step "top flow through placement" make top-place
