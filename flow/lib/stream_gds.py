@@ -58,7 +58,10 @@ def main():
 
     for other in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
         other.prune_cell()
-    layout.write(args.output)
+    # No time stamps, so that the same database always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"stream: {args.output}, {len(list(top.each_child_cell()))} cells, "
           f"{top.dbbox().width():.3f} x {top.dbbox().height():.3f} um")
 
