@@ -92,20 +92,37 @@ $(REPORT_LOGS)/flat_%.status: $(REPORT_INPUTS) FORCE
 flat-timing: $(FLAT_SESSIONS:%=$(REPORT_LOGS)/flat_%.status)
 	$(call session_summary,$(FLAT_SESSIONS:%=flat_%))
 
+# The generated reports name the command that made them
+REPORT_COMMAND = make $(strip $(MAKECMDGOALS) $(MAKEOVERRIDES))
+
 # Stall into each tile, from the func sessions
 stall-report: $(REPORT_LOGS)/flat_func_SS.status $(REPORT_LOGS)/flat_func_FF.status
 	python3 scripts/stall_report.py --setup $(REPORTS)/flat/func_SS.stall.tsv \
 		--hold $(REPORTS)/flat/func_FF.stall.tsv --margin $(or $(REPORT_SLACK_MARGIN),0) \
-		--out $(REPORTS)/stall_report.txt
+		--command "$(REPORT_COMMAND)" --out $(REPORTS)/stall_report.rst
 
-# Insertion delay and skew of clk at every flop
+# Insertion delay and skew at every flop and bank clock pin
 $(REPORT_LOGS)/clock_%.status: $(REPORT_INPUTS) FORCE
-	$(call run_session,clock_$*,$(REPORTS)/clock/clock_$*.txt,$(call report_env,func,$*) \
+	$(call run_session,clock_$*,$(REPORTS)/clock/clock_$*.tsv,$(call report_env,func,$*) \
 		REPORT_OUT=$(REPORTS)/clock $(REPORT_RUN) scripts/clock_report.tcl)
 
+CLOCK_LIMITS = $(if $(CLOCK_INSERTION_LIMIT),--insertion-limit $(CLOCK_INSERTION_LIMIT)) \
+	$(if $(CLOCK_SKEW_LIMIT),--skew-limit $(CLOCK_SKEW_LIMIT))
+
 clock-report: $(REPORT_LOGS)/clock_SS.status $(REPORT_LOGS)/clock_FF.status
-	@cat $(REPORTS)/clock/clock_SS.txt $(REPORTS)/clock/clock_FF.txt 2> /dev/null || true
 	$(call session_summary,clock_SS clock_FF)
+	python3 scripts/clock_report.py --ss $(REPORTS)/clock/clock_SS.tsv --ff $(REPORTS)/clock/clock_FF.tsv \
+		$(CLOCK_LIMITS) --command "$(REPORT_COMMAND)" --out $(REPORTS)/clock_report.rst
+
+# Copies of the final layouts' reports in runs/, from a clean checkout only
+.PHONY: record-reports
+record-reports:
+	@[ "$(REPORT_LAYOUT)" = final ] || { echo "record-reports takes REPORT_LAYOUT=final"; exit 1; }
+	@for name in stall_report clock_report; do \
+		grep -q "^at commit [0-9a-f]\{40\}\. " $(REPORTS)/$$name.rst || \
+			{ echo "$(REPORTS)/$$name.rst is missing or comes from a changed checkout"; exit 1; }; \
+		cp $(REPORTS)/$$name.rst runs/$$name.rst && echo "runs/$$name.rst"; \
+	done
 
 # SLVT share, tile utilization, outline and the static drop of both levels
 check-targets: $(REPORT_INPUTS)

@@ -1,99 +1,83 @@
-# Insertion delay and skew of clk at every flop of the top and of every tile
+# Clock arrival at every flop of the top and of every tile, and at the banks
 
 source scripts/flat_design.tcl
-
-# Limits of the specification
-set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 595.0}]
-set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 100.0}]
 
 # The placed top has no tree yet, so its clock nets are timed as they stand,
 # one unbuffered net each, and the figures show only how far off they are.
 if {$extracted} {
-    lappend banner "clk propagated through the routed tree"
+    lappend banner "clocks propagated through the routed tree"
 } else {
     set_propagated_clock [all_clocks]
-    lappend banner "clk propagated through the placed nets, before the top's tree"
+    lappend banner "clocks propagated through the placed nets, before the top's tree"
 }
 
-# Each flop's arrival is taken midway between its early and late arrival, as
-# sign-off takes it, so the derates of on-chip variation cancel.
-set arrivals {}
-set unclocked {}
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-        continue
+# Instance that holds a pin
+proc instance_of {name} {
+    foreach tile [dict keys $::tiles] {
+        if {[string first $tile/ $name] == 0} {
+            return $tile
+        }
     }
-    set name [get_full_name $pin]
+    return $::design
+}
+
+# Early and late arrival of the rising edge, or nothing where no clock arrives
+proc arrival_fields {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-        lappend unclocked $name
-        continue
+        return {{} {}}
     }
-    set instance $design
-    foreach tile [dict keys $tiles] {
-        if {[string first $tile/ $name] == 0} {
-            set instance $tile
-            break
-        }
-    }
-    dict lappend arrivals $instance [expr {($early + $late) / 2.0}]
+    list [format %.3f $early] [format %.3f $late]
 }
-if {![dict size $arrivals]} {
-    error "no flop is clocked by clk"
+
+set rows {}
+
+# Flops of every clock, and flops that no clock or more than one reaches
+set clocked {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        dict lappend clocked [get_full_name $pin] [get_full_name $clock]
+    }
 }
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![llength [get_property $pin clocks]]} {
-        lappend unclocked [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $bank_master} {
+        continue
+    }
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]} {
+        error "[get_full_name $pin] is a macro's clock pin, and only the banks are expected"
+    }
+    set name [get_full_name $pin]
+    set clocks [expr {[dict exists $clocked $name] ? [dict get $clocked $name] : {}}]
+    if {[llength $clocks] == 1} {
+        lappend rows [list $clocks [instance_of $name] flop $name {*}[arrival_fields $pin]]
+    } else {
+        lappend rows [list [join [concat none $clocks] +] [instance_of $name] flop $name {} {}]
     }
 }
 
-# Table by instance, the top first, and overall
-proc spread_row {name times} {
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    return [format "%-20s %7d %9.1f %9.1f %9.1f %9.1f" $name [llength $times] $low $mean $high [expr {$high - $low}]]
+# Both clock pins of every bank
+set banks [get_cells -filter "ref_name == $bank_master" *]
+if {![llength $banks]} {
+    error "$::env(REPORT_TOP_NETLIST) holds no $bank_master"
+}
+foreach pin [get_pins -of_objects $banks -filter "is_clock == 1"] {
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    lappend rows [list [join $clocks +] [get_full_name [get_cells -of_objects $pin]] bank \
+        [get_full_name $pin] {*}[arrival_fields $pin]]
 }
 
-set lines [concat $banner [list $missing_words ""]]
-lappend lines [format "%-20s %7s %9s %9s %9s %9s" instance flops "min ps" "mean ps" "max ps" "skew ps"]
-set all {}
-foreach instance [concat [list $design] [dict keys $tiles]] {
-    if {![dict exists $arrivals $instance]} {
-        error "no flop of $instance is clocked by clk"
-    }
-    lappend lines [spread_row $instance [dict get $arrivals $instance]]
-    lappend all {*}[dict get $arrivals $instance]
+set path $out/clock_$corner.tsv
+set stream [open $path.part w]
+foreach line [concat $banner [list $missing_words]] {
+    puts $stream "# $line"
 }
-lappend lines [spread_row overall $all] ""
-set low [tcl::mathfunc::min {*}$all]
-set high [tcl::mathfunc::max {*}$all]
-
-# Limits
-set failed 0
-lappend lines [format "insertion %.1f ps, limit %.1f ps" $high $insertion_limit]
-if {$high > $insertion_limit} {
-    lappend lines "FAIL: insertion delay over the limit"
-    set failed 1
+puts $stream [join {clock instance kind pin early_ps late_ps} \t]
+foreach row $rows {
+    puts $stream [join $row \t]
 }
-lappend lines [format "skew %.1f ps, limit %.1f ps" [expr {$high - $low}] $skew_limit]
-if {$high - $low > $skew_limit} {
-    lappend lines "FAIL: skew over the limit"
-    set failed 1
-}
-if {[llength $unclocked]} {
-    lappend lines "FAIL: [llength $unclocked] flops have no clock arrival, first [lindex $unclocked 0]"
-    set failed 1
-}
-set stream [open $out/clock_$corner.txt w]
-puts $stream [join $lines \n]
 close $stream
-puts [join $lines \n]
-
-if {$failed} {
-    puts "clock report $corner: failed"
-    exit 1
-}
-puts "clock report $corner: passed"
+file rename -force $path.part $path
+puts "clock report $corner: [llength $rows] clock pins in $path"
