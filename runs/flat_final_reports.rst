@@ -28,36 +28,55 @@ Flat, no path from the west port into a store entry is among the 20 worst
 hold endpoints of ``clk``, whose slacks run from +6.6 to +6.9 ps, so that
 path holds with at least +6.9 ps where the tile stands.
 
-Stall into every tile
----------------------
+Stall and clock per instance
+----------------------------
 
-=========== ================ ========== =========
-tile        stall register   setup SS   hold FF
-=========== ================ ========== =========
-worst       ``stall_tile_q`` +306.1 ps  +149.0 ps
-            (``g_tile[10]``,
-            ``g_tile[5]``)
-best        ..               +455.2 ps  +201.8 ps
-=========== ================ ========== =========
+The stall and clock reports are generated per instance and kept in
+``runs/stall_report.rst`` ("Stall into every tile") and
+``runs/clock_report.rst`` ("Clock insertion and skew"). They were made by
+``make reports REPORT_LAYOUT=final REPORT_THREADS=4`` at commit 24d8085 on
+the same final layouts and sign-off parasitics, which gave the same flat
+figures as above, and copied by ``make record-reports REPORT_LAYOUT=final``.
+That target refuses a report whose heading shows a checkout with changes.
 
-The setup endpoint in every tile is the clock gate of the multiplier stage
-and the hold endpoint the gate of the control registers. Every tile takes the
-registered stall in one cycle with at least 306 ps in hand.
+The stall reaches twelve clock gate enables in every tile. Its worst setup at
+SS is +306.1 ps into ``g_tile[10]`` from ``stall_tile_q[5]``, and its worst
+hold at FF is +149.0 ps into ``g_tile[5]`` from ``stall_tile_q[2]``, so every
+tile takes the registered stall in one cycle.
 
-Clock
------
-
-========= ============= ============ ============ ==========
-corner    flops         mean arrival insertion    skew
-========= ============= ============ ============ ==========
-SS        48,308        445.9 ps     473.9 ps     47.2 ps
-FF        48,308        263.3 ps     279.0 ps     30.6 ps
-========= ============= ============ ============ ==========
+================ ============ ============ ==========
+clock, corner    flops        insertion    skew
+================ ============ ============ ==========
+``clk``, SS      48,308       473.9 ps     47.2 ps
+``clk``, FF      48,308       279.0 ps     30.6 ps
+``hclk``, SS     113          140.9 ps     1.7 ps
+``hclk``, FF     113          77.2 ps      1.4 ps
+================ ============ ============ ==========
 
 Insertion is within the 595 ps cap and skew within 100 ps at every flop of
-every instance. The tiles in the columns of the middle plain channel
-(``g_tile[4]``, ``[5]``, ``[12]``, ``[13]``) see the clock about 12 ps later
-than the others at FF, and the top's own registers spread over 26 ps.
+every instance. The latest ``clk`` flop at SS is one of the top's own
+registers, and at FF one in ``g_tile[4]``. The tiles in the columns of the middle plain channel (``g_tile[4]``, ``[5]``,
+``[12]``, ``[13]``) see the clock about 12 ps later than the others at FF.
+
+The bank clock pins are listed apart. At FF the banks of the even tile
+columns lead the flops' mean arrival by 42 ps, close to the 40 ps that the
+specification sets (Clock tree), but those of the odd columns (``g_tile[2]``,
+``[3]``, ``[6]``, ``[7]`` and so on) lead by 54 to 59 ps. At SS the leads are
+52 to 53 ps and 94 to 98 ps. Every path into and out of a bank meets setup
+and hold in the flat timing above with these offsets, but the offset chains
+are less even than the specification describes.
+
+Both reports were seen to fail on a tightened limit, each with its report
+still written and a non-zero exit from make:
+
+=================================================== ==========================================
+command (with ``REPORT_LAYOUT=final``, own folder)  result
+=================================================== ==========================================
+``make stall-report REPORT_SLACK_MARGIN=150``       FAILED: hold +149.0 ps into ``g_tile[5]``
+                                                    and +149.9 ps into ``g_tile[9]``
+``make clock-report CLOCK_INSERTION_LIMIT=470``     FAILED: ``clk`` insertion 473.9 ps and
+``CLOCK_SKEW_LIMIT=40``                             skew 47.2 ps at SS
+=================================================== ==========================================
 
 Other targets
 -------------
