@@ -124,6 +124,12 @@ record-reports:
 		cp $(REPORTS)/$$name.rst runs/$$name.rst && echo "runs/$$name.rst"; \
 	done
 
+# Pin table of the integration notes, from the tile's abstract and the top's final layout
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py --tile-lef $(TILE_BUILD)/abstract/$(TILE).lef \
+		--top-def $(TOP_BUILD)/final/$(TOP).def --command "make pin-table" --out doc/pins.inc
+
 # SLVT share, tile utilization, outline and the static drop of both levels
 check-targets: $(REPORT_INPUTS)
 	@mkdir -p $(REPORTS)
