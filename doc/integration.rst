@@ -53,6 +53,110 @@ Clocks
 ``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz, asynchronous to it. In scan
 shift both run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
+Both clocks enter on the north edge near its middle, ``clk`` at x = 176.5 um
+and ``hclk`` at x = 177.7 um, on M7 (see Pins below). From its pin, ``clk``
+runs down the middle plain channel to the spine and spreads along it
+(specification, Clock tree). Measured on the final layouts, the clock reaches
+the flops of every instance as follows:
+
+====== ====== ============ ============ ==========
+clock  corner mean (ps)    latest (ps)  skew (ps)
+====== ====== ============ ============ ==========
+clk    SS     445.9        473.9        47.2
+clk    FF     263.3        279.0        30.6
+hclk   SS     140.2        140.9        1.7
+hclk   FF     76.7         77.2         1.4
+====== ====== ============ ============ ==========
+
+These figures, and each instance's own, are in the generated report "Clock
+insertion and skew" (``make reports REPORT_LAYOUT=final`` at commit 24d8085).
+The port budgets count from the mean arrival at the top's own registers,
+449.0 ps at SS and 263.1 ps at FF in the same report. The systolic array and
+the neighbouring clusters balance their trees to that arrival, which is why
+every flop's insertion must stay within the cap of 595 ps.
+
+The SRAM banks are clocked ahead of the flops on purpose. At FF the banks of
+the even tile columns lead the flops' mean arrival by about 42 ps, and those
+of the odd columns by 54 to 59 ps. Each bank's figures are in the same
+report.
+
+The reset path to loc_ready
+---------------------------
+
+``loc_ready`` is its register ANDed with the ``rst_n`` pin, so it falls as soon
+as the core reset asserts (specification, Flow control and the stall). This
+is the only path from an input to an output of the fabric, so it is the one
+combinational arc that a timing model of ``psr_top`` must carry. After the
+release ``loc_ready`` stays low until the fourth ``clk`` edge, so only the
+asserting edge of ``rst_n`` passes through the arc.
+
+Our constraints bound every path from ``rst_n`` to 1,000 ps with
+``set_max_delay -ignore_clock_latency`` and take away its hold check. With
+the output budget of 350 ps on ``loc_ready``, the arc must fit in 650 ps. On
+the final layouts it takes 232.4 ps at SS from the ``rst_n`` pin to the
+``loc_ready`` pin, leaving +417.6 ps (flat timing of mode func at SS, ``make
+reports REPORT_LAYOUT=final`` at commit 24d8085).
+
+At the cluster, the path runs from the source of ``rst_n`` through the arc to
+the registers of the systolic array that sample ``loc_ready``. If ``rst_n``
+comes from a register in ``clk``, time it as an ordinary ``clk`` path with the
+arc's delay inside the fabric. If ``rst_n`` can assert at any time,
+``loc_ready`` can fall at any time too, close to an edge of the array's
+registers, so the array should be reset by the same assertion. Either way the
+rows in flight when ``rst_n`` asserts are dropped. This includes a row taken
+at the first edge after the assertion, because the fabric takes a row on its
+registered ready, not on the pin.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the top's own
+registers, and every minimum delay is 0 ps against that same arrival. The
+specification derives the maximum delays (Timing budgets).
+
+=================================== ===== ============================ =========
+ports                               clock max delay, in and out        min delay
+=================================== ===== ============================ =========
+local port (``loc_*``)              clk   350 ps                       0 ps
+west and east links                 clk   550 ps                       0 ps
+AHB-Lite (``ahb_*``, ``hresetn``)   hclk  800 ps                       0 ps
+scan chains 0 to 14                 clk   500 ps in func, 2,000 ps in  0 ps
+                                          shift
+scan chain 15                       hclk  as chains 0 to 14            0 ps
+``rst_n``                           none  1,000 ps to any endpoint     no check
+=================================== ===== ============================ =========
+
+``ahb_trans[0]`` is read by nothing and keeps its budget against the clock edge
+itself. The functional ports keep their budgets in mode shift, where the
+tester holds them.
+
+A minimum delay of 0 ps means that an input may change right after the mean
+clock arrival, and that an output may change right after it too. Each side's
+sign-off covers its own hold against such a change. Across a link, hold is
+then met when the wire delay between the two clusters is at least the amount
+by which the receiver's mean arrival lags the sender's, so clusters balanced
+to the same insertion need no added delay. For setup, each cluster keeps to
+450 ps of the 1 ns cycle on a link, so at least 100 ps remains for the wire
+between them and the difference of their mean arrivals. The registers on
+port paths spread 22.8 ps about the mean arrival at SS (run record: First
+routed top and its sign-off).
+
+Pins
+----
+
+The tables below give each port's side, layer and span along the edge. The
+tile's table is in its own frame. In the top the lower row is placed R0 and
+the upper row MX, so the datapath pins face the spine in both rows
+(specification, Floorplan).
+
+.. include:: pins.inc
+
+The west and east pins of the top cover the same band of the spine
+(y = 102.6 to 161.4 um) but do not line up bit for bit. Of the 1,024 data
+bits, 517 sit on another layer at the two edges, and the heights differ by up
+to 27.7 um. Clusters placed side by side therefore need wiring between the
+east pins of one and the west pins of the next.
+
 Power and bumps
 ---------------
 
@@ -70,5 +174,112 @@ left corner), which is the list the package must match.
 The static drop is shared as 1% of the supply inside a tile and 2% in the
 top, against the specification's 3% per rail. The top's sign-off computes its
 drop with these bumps as the only sources, each feeding its straps at three
-points over the pad's height. The SRAM banks are counted at 5 mW each, and
-each tile with the power of its own sign-off run.
+points over the pad's height. Each SRAM bank is counted with 5 mW added to
+the power of its own view, and each tile with the power of its own sign-off
+run.
+
+The top's sign-off computes the power of the workload run of the testbench
+(from 229 ns to 3,058 ns of the run) in mode ``func`` at the typical corner,
+with ``clk`` at 1.0 GHz and ``hclk`` at 500 MHz:
+
+====================================================== ==========
+part                                                   power
+====================================================== ==========
+16 tiles, 6.92 mW each from the tile's own sign-off    110.7 mW
+16 banks, from their typical view and the activity     88.6 mW
+16 banks, 5 mW each added by the sign-off settings     80.0 mW
+the top's own cells (clock tree 3.1 mW)                26.7 mW
+total                                                  305.9 mW
+====================================================== ==========
+
+The figures are those of the sign-off runs recorded at commit 0c2323b (run
+record: First routed top and its sign-off). Note that the 5 mW a bank of the
+specification is added to what the bank's view already gives, so each bank
+counts about 10.5 mW in all. The top's static drop is computed at this
+power.
+
+Scan
+----
+
+The top has sixteen scan chains, with ``scan_in[15:0]`` and
+``scan_out[15:0]`` on the north edge beside ``scan_en`` and ``test_mode``.
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``. In shift both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and
+``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``hresetn``
+reach the registers directly. The order of the chains through the tiles is
+in the specification (Scan and clock gating).
+
+===================================== ===== ====== =========== ========= ========
+chains                                clock flops  tile chains top flops output
+===================================== ===== ====== =========== ========= ========
+0, 1, 2, 4, 5, 6, 8, 9, 10, 12        clk   3,125  4           339       inverted
+13                                    clk   3,126  4           340       true
+3, 11                                 clk   3,482  5           0         true
+7, 14                                 clk   3,483  5           0         inverted
+15                                    hclk  111    0           111       inverted
+===================================== ===== ====== =========== ========= ========
+
+The column "output" says whether a pattern leaves the chain as it went in or
+inverted. The four flops of the two reset synchronizers are on no chain. A
+load of the longest chain takes 3,483 shifts, 34.8 us at 100 MHz. The
+figures come from the scan shift simulation through every chain (``make
+scan-shift-top`` on the final netlists, at commit 24622eb), which passed.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to their final layouts and writes the
+views of ``psr_tile`` and ``psr_top`` under ``build/handoff``, with
+``MANIFEST.tsv`` listing every file and its checksum. For each level
+(``LEVEL`` below) it writes:
+
+===================== =======================================================
+file                  contents
+===================== =======================================================
+``LEVEL.gds``         layout, the top's merged with its tiles and banks
+``LEVEL.lef``         abstract: outline, pins and obstructions
+``LEVEL.v``           final netlist
+``LEVEL.lvs.v``       final netlist with power pins and physical cells
+``LEVEL_SS.spef``     extracted parasitics at SS
+``LEVEL_FF.spef``     extracted parasitics at FF
+``LEVEL_SS.lib``      interface timing at SS, with the clock pin
+``LEVEL_FF.lib``      interface timing at FF, with the clock pin
+``LEVEL.func.sdc``    constraints of mode ``func``
+``LEVEL.shift.sdc``   constraints of mode ``shift``
+``psr_top.bumps.tsv`` bump centres of the top (see Power and bumps)
+===================== =======================================================
+
+The kit has no layout of the SRAM macro (``fakeregfile_128x64``), so the
+real macro's layout must be supplied for the bank cells of ``psr_top.gds``.
+ASAP7 has one set of RC rules, so the two SPEF files carry the same wire
+parasitics, and the corners differ in their cells alone.
+
+Estimates
+---------
+
+The kit's view of the SRAM macro is typical only, and sign-off derates it by
+10% at SS and FF (specification, Memories). Every figure that rests on it is
+an estimate: the slack of every path into or out of a bank, the banks' share
+of the power and the static drop that follows from it.
+
+What was not checked
+--------------------
+
+Both levels pass their sign-off, but some of its checks are partial with
+this kit. The figures are from the sign-off runs recorded at commit 0c2323b.
+
+* DRC ran on a sample of windows, 36 of the tile's 44 and 195 of the top's
+  972. Markers of rules that stock blocks also break were not judged:
+  12,741 markers of 11 rules in the tile and 182,575 of 17 rules in the top.
+* The kit has no layout of the SRAM macro, so DRC and LVS of the top took
+  the banks as their LEF pins.
+* LVS traced the GDS's metal and vias to the cells' pins. No devices were
+  extracted, because the kit has no LVS deck.
+* The kit has no antenna rules, so the antenna check had nothing to judge.
+* The static drop was computed, but current density was not judged.
+* Only modes ``func`` and ``shift`` are timed. Capture, with ``test_mode`` at
+  1 and ``scan_en`` at 0, is not a mode of its own.
+* Power is computed at the typical corner only.
+* The flat timing across the tiles covers setup at SS and hold at FF. Each
+  level's own sign-off covers both at both corners, with the tiles as their
+  Liberty views at the top.

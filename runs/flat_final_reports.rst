@@ -22,7 +22,9 @@ shift      SS      ``rst_n`` to ``loc_ready`` (setup)               +417.6 ps
 shift      FF      as func FF (hold)                                +6.6 ps
 ========== ======= ================================================ =========
 
-No endpoint fails in any session. The tile alone had its worst hold, +5.4 ps,
+No endpoint fails in any session. The path from ``rst_n`` to ``loc_ready``,
+bounded to 1,000 ps less the 350 ps output budget, arrives at 232.4 ps at SS
+in both modes (``make reports`` at 24d8085, the same layouts). The tile alone had its worst hold, +5.4 ps,
 from ``west_data[45]`` into the store, resting on an input budget of 0 ps.
 Flat, no path from the west port into a store entry is among the 20 worst
 hold endpoints of ``clk``, whose slacks run from +6.6 to +6.9 ps, so that
