@@ -4,11 +4,13 @@
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/handoff.mk
 include flow/Makefile.inc
 include flow/psr_top.mk
 include model/model.mk
 include flow/reports.mk
 include flow/dft.mk
+include flow/handoff.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci

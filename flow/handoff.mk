@@ -1,0 +1,80 @@
+# Hand-off views of the tile and the top for chip integration
+
+HANDOFF := build/handoff
+HANDOFF_STAMPS := build/stamps
+HANDOFF_COMMIT := $(HANDOFF_STAMPS)/handoff_commit
+
+.PHONY: handoff handoff-views top-abstract
+
+# The tile is finished in a make of its own first, because its views for the
+# top come from placement unless its final layout exists or is a goal.
+handoff:
+	@start=$$(date +%s); \
+	$(MAKE) tile-final tile-abstract && $(MAKE) top-final && $(MAKE) handoff-views && \
+	echo "handoff: done in $$(( $$(date +%s) - start )) s"
+
+# Commit that the views are built from. Every view depends on it, so the
+# manifest never names a commit that a view was not built from.
+$(HANDOFF_COMMIT): FORCE
+	@mkdir -p $(dir $@)
+	@echo "$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo -dirty)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): $$(cat $@)"; fi
+
+# Views of one level: $(1) level, $(2) its build folder, $(3) its stage runner,
+# $(4) its environment, $(5) the folder of its LEF and Liberty
+define handoff_level
+$(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v &: \
+		$(2)/6_final.odb flow/handoff/views.tcl $(HANDOFF_COMMIT)
+	$$(call $(3),handoff_views,$$(call $(4),SS FF) HANDOFF_DIR=$(HANDOFF)/$(1) $$(PNR_VIEW_RUN) flow/handoff/views.tcl)
+
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef \
+		$(wildcard constraints/$(1).*.sdc) flow/handoff/constraints.tcl
+	$$(call $(3),handoff_$$*_sdc,$$(call $(4),SS FF) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_MODE=$$* \
+		$$(PNR_VIEW_RUN) flow/handoff/constraints.tcl)
+
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final/$(1).gds $(HANDOFF_COMMIT)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(5)/$(1).lef $(HANDOFF_COMMIT)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(5)/$(1)_%.lib $(HANDOFF_COMMIT)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_level,$(TILE),$(TILE_BUILD),run_stage,tile_env,$(TILE_BUILD)/abstract))
+$(eval $(call handoff_level,$(TOP),$(TOP_BUILD),run_top_stage,top_env,$(TOP_BUILD)/abstract))
+
+# Abstract of the top, one corner in each session, as for the tile
+top-abstract: $(TOP_BUILD)/abstract/$(TOP).lef $(TOP_BUILD)/abstract/$(TOP)_FF.lib
+
+$(TOP_STAMPS)/abstract: $(TOP_BUILD)/6_final.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
+		flow/lib/abstract.tcl FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/abstract/$(TOP).lef $(TOP_BUILD)/abstract/$(TOP)_SS.lib &: $(TOP_STAMPS)/abstract
+	$(call run_top_stage,abstract_SS,$(call top_env,SS) VIEW_STAGE=6_final $(PNR_VIEW_RUN) flow/lib/abstract.tcl)
+
+$(TOP_BUILD)/abstract/$(TOP)_FF.lib: $(TOP_STAMPS)/abstract
+	$(call run_top_stage,abstract_FF,$(call top_env,FF) VIEW_STAGE=6_final $(PNR_VIEW_RUN) flow/lib/abstract.tcl)
+
+# Power bumps of the top, written by its final stage
+$(TOP_BUILD)/final/bumps.tsv: $(TOP_BUILD)/6_final.odb ;
+
+$(HANDOFF)/$(TOP)/$(TOP).bumps.tsv: $(TOP_BUILD)/final/bumps.tsv $(HANDOFF_COMMIT)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Every view, checked and listed with its checksum
+HANDOFF_FILES := $(foreach level,$(TILE) $(TOP),$(addprefix $(HANDOFF)/$(level)/$(level), \
+	.gds .lef .v .lvs.v _SS.spef _FF.spef _SS.lib _FF.lib .func.sdc .shift.sdc)) \
+	$(HANDOFF)/$(TOP)/$(TOP).bumps.tsv
+
+handoff-views: $(HANDOFF)/MANIFEST.tsv
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
+	python3 flow/handoff/manifest.py --root $(HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
+		--level $(TILE) --level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv -o $@
