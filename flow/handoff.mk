@@ -78,3 +78,20 @@ handoff-views: $(HANDOFF)/MANIFEST.tsv
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
 	python3 flow/handoff/manifest.py --root $(HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
 		--level $(TILE) --level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv -o $@
+
+# Port arcs of one tile in the top, from its hand-off Liberty and from flat
+# timing of the hand-off netlists and parasitics, for the run record
+HANDOFF_ARCS := build/handoff_arcs
+
+.PHONY: handoff-arcs
+handoff-arcs: $(HANDOFF)/MANIFEST.tsv scripts/handoff_arcs.tcl scripts/flat_design.tcl
+	@mkdir -p $(HANDOFF_ARCS)
+	@for corner in SS FF; do \
+		for view in liberty flat; do \
+			echo "arcs $$view $$corner: log in $(HANDOFF_ARCS)/$$view.$$corner.log"; \
+			ARC_VIEW=$$view ARC_CORNER=$$corner ARC_OUT=$(HANDOFF_ARCS) ARC_HANDOFF=$(HANDOFF) \
+				$(REPORT_RUN) scripts/handoff_arcs.tcl > $(HANDOFF_ARCS)/$$view.$$corner.log 2>&1 || \
+				{ tail -20 $(HANDOFF_ARCS)/$$view.$$corner.log; exit 1; }; \
+		done; \
+	done
+	python3 scripts/handoff_arcs.py $(HANDOFF_ARCS)
