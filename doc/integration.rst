@@ -249,10 +249,32 @@ file                  contents
 ``psr_top.bumps.tsv`` bump centres of the top (see Power and bumps)
 ===================== =======================================================
 
+``MANIFEST.tsv`` gives each file's size, SHA-256 and the commit it was
+built from, marked ``-dirty`` when the checkout had uncommitted changes. The
+tile's LEF and Liberty are exactly the views that the top was built and
+signed off with. Both LEFs block every metal layer they use over the whole
+outline (M1 to M6 for the tile, M1 to M9 for the top), and the top's
+``VDD`` and ``VSS`` pins are the M9 strap pieces under the bumps of
+``psr_top.bumps.tsv``. Use ``LEVEL.v`` for timing and simulation and
+``LEVEL.lvs.v``, with supply pins, fill and taps, for LVS.
+
 The kit has no layout of the SRAM macro (``fakeregfile_128x64``), so the
 real macro's layout must be supplied for the bank cells of ``psr_top.gds``.
 ASAP7 has one set of RC rules, so the two SPEF files carry the same wire
-parasitics, and the corners differ in their cells alone.
+parasitics, and the corners differ in their cells alone. They come from the
+flow's extraction, which gives 6% (top) to 11% (tile) more capacitance than
+the extraction that sign-off timed, so timing with them is somewhat
+pessimistic for setup (run record: Hand-off views).
+
+The Liberty views were written without the ports' driving cells. The top's
+view cannot carry the crossing exceptions between ``clk`` and ``hclk``, so it
+times those paths as ordinary ones and may be tighter there. Inside the top
+the tile's Liberty agrees with flat timing within 2.4 ps on the arcs
+compared, and is up to 2.3 ps optimistic for hold at ``west_data``, so keep
+about 3 ps of hold margin there when timing with the view. The SDC files
+stand alone. Their ``-reference_pin`` names one register of the routed
+clock tree, and their first comment lines name the source file and that
+register.
 
 Estimates
 ---------
