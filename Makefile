@@ -9,6 +9,7 @@ include flow/psr_top.mk
 include model/model.mk
 include flow/reports.mk
 include flow/dft.mk
+include flow/buffers.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci

@@ -1,0 +1,20 @@
+# Buffers and delay cells that the top's layout added, by class, from its final DEF.
+# The target reads the layouts that stand in the build folder and builds none.
+
+BUFFER_REPORT_RUN ?= openroad -python -no_splash -exit
+BUFFER_STAGES := 2_1_global_place 2_2_scan 2_3_repair_design 2_place 3_1_tree 3_cts 4_global_route 5_route
+BUFFER_TABLE ?= doc/psr_top_buffers.rst
+
+.PHONY: top-buffer-classes
+top-buffer-classes: scripts/buffer_classes.py
+	$(BUFFER_REPORT_RUN) scripts/buffer_classes.py --def $(TOP_BUILD)/final/$(TOP).def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef \
+		--netlist $(TOP_BUILD)/synth/$(TOP).v \
+		--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+		--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+		--rc $(PLATFORM_DIR)/setRC.tcl \
+		$(foreach stage,$(BUFFER_STAGES),--stage $(stage)=$(TOP_BUILD)/$(stage).def) \
+		--command "make top-buffer-classes" --list $(TOP_BUILD)/reports/buffers.tsv -o $(BUFFER_TABLE)
