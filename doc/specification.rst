@@ -549,6 +549,67 @@ inputs from spine registers 450 ps input  clock to output and up to 250 um of
                                           register
 =========================== ============= =====================================
 
+Buffers added by the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's synthesized netlist has 9,347 cells of its own. The layout adds
+port buffers, repeaters, hold buffers and the clock tree, and the table below
+counts every buffer that the synthesized netlist does not have. Each buffer is
+classed by the net that it sits on, traced through buffer and inverter chains
+to the real driver and loads, and counted by the step that added it. The
+figures are those of the final top of the flow at 0c2323b, which the
+clean-checkout run at dac85c3 rebuilt unchanged (run records "First routed top
+and its sign-off" and "Whole sign-off from a clean checkout"). The table is
+written by ``make top-buffer-classes``.
+
+.. include:: psr_top_buffers.rst
+
+The repeaters need a spacing that the slew limit sets. An unbuffered M4 wire
+(20.3 ohm and 0.189 fF per um in the kit's wire values), driven by a
+``BUFx2`` into another, reaches the limit of 320 ps at SS at about 150 um. We
+take the driver's table slew, with the limit as its input slew, and add 2.2
+times the wire's Elmore delay. The budgets bind later. The tightest is the
+420 ps that a west or east port path keeps after its 550 ps and the 30 ps of
+uncertainty, and such a wire would use it up only at about 330 um.
+
+A west bit is registered in the spine and runs east along it to its tile, at
+most the die's width of 353 um. The east bus runs the same way from each
+tile's ``result`` to the east port registers and the east edge, and a local
+bit runs from the south edge up across its tile to the spine. Divided by
+150 um, the wire that each class drives needs about 1,100 repeaters on the
+west bus, 1,700 on the east bus, 200 on the local port's wires and 350 on the
+fan-out of scale, tag, stall and SRAM control, some 3,400 in all, beside the
+2,183 port buffers. The layout has about 16,700 there, one every 17 to 34 um.
+Of these, about 10,400 came in the repair after global routing, where the router
+also buffers nets that run into or over the tiles to sharpen their edges
+against crosstalk. No limit of this specification or of sign-off asks for
+that. Most of the others were placed by timing-driven global placement on an
+early spread of the cells.
+
+The hold buffers at the input ports follow from the minimum input delay of
+0 ps against the mean clock arrival. The reference edge is taken early and
+the port register's edge late, with 5% of derate each way and no common clock
+path to credit, and the port registers sit at the ends of their gated
+branches. For example, at FF on the final layout ``west_data[5]`` starts at
+239.9 ps and its register's clock arrives at 278.2 ps. With 10 ps of
+uncertainty, a hold time of 7.9 ps and the flow's margin of 6 ps the path
+needs 52 ps, of which its port buffer gives 14 ps, so four ``BUFx2`` of
+11.5 ps each are needed, and it has five. On the final layout the port
+registers of the west and local buses hold at FF with 32 and 35 ps of slack on
+average where 6 ps are asked, so about 3,900 of the 5,813 hold buffers there
+are more than the budget needs.
+
+The other hold buffers are nearly all on the east port outputs, whose minimum
+output delay is also 0 ps. The east register's clock-to-output, its inverter
+and the output buffer already give the check its 46 ps there, and the
+example ``east_data[5]`` holds with 40.9 ps, 29 ps of it from two hold
+buffers that it does not need. The clock tree is counted apart. Of the rest,
+489 buffers form the scan enable's tree to the sixteen tiles and every scan
+flop of the top.
+
+The run record "Buffers of the top" traces the repeaters and hold buffers
+beyond these needs to the flow's repair settings.
+
 Verification
 ------------
 
