@@ -10,7 +10,11 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+
+# Options of hold repair that the router's hook may add
+set hold_repair_options {}
 flow_hook cts
+flow_hook top_repair
 
 # Clock nets are estimated on M5, where the tree below the taps is routed.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -260,7 +264,7 @@ save_stage 3_1_tree
 repair_design
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ source flow/psr_top/clock_report.tcl
 
 load_stage 4_global_route
 flow_hook detail_route
+flow_hook top_repair
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

@@ -6,10 +6,12 @@ source flow/psr_top/clock_report.tcl
 source flow/psr_top/scan.tcl
 
 load_stage 3_cts
+set hold_repair_options {}
 foreach layers $route_adjustment_layers {
     set_global_routing_layer_adjustment $layers $route_adjustment
 }
 flow_hook global_route
+flow_hook top_repair
 
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -18,7 +20,7 @@ report_stage 4_1_global_route
 # Repair on the routed estimates
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 scan_repair_enable_tree scan_en $scan_enable_slew_margin
 detailed_placement
 check_placement -verbose
