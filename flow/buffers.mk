@@ -17,4 +17,4 @@ top-buffer-classes: scripts/buffer_classes.py
 		--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
 		--rc $(PLATFORM_DIR)/setRC.tcl \
 		$(foreach stage,$(BUFFER_STAGES),--stage $(stage)=$(TOP_BUILD)/$(stage).def) \
-		--command "make top-buffer-classes" --list $(TOP_BUILD)/reports/buffers.tsv -o $(BUFFER_TABLE)
+		--command "make top-buffer-classes$(if $(filter-out doc/psr_top_buffers.rst,$(BUFFER_TABLE)), BUFFER_TABLE=$(BUFFER_TABLE))" --list $(TOP_BUILD)/reports/buffers.tsv -o $(BUFFER_TABLE)
