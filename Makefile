@@ -11,6 +11,7 @@ include model/model.mk
 include flow/reports.mk
 include flow/dft.mk
 include flow/handoff.mk
+include flow/buffers.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci
