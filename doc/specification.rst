@@ -327,7 +327,10 @@ The core reset ``rst_n`` alone clears the row pipeline's valid bits, the west
 port register, the store pointers and count, the arrival counters, the east
 credit count (to ``LINK_ENTRIES``), the credit pulse, the running state and
 captured configuration, the sticky errors, the counters and the core side of
-the read handshake. ``loc_ready`` goes low at once. On the AHB side
+the read handshake. ``loc_ready`` goes low at once. From the first ``clk``
+edge after ``rst_n`` falls to the third edge after its release,
+``east_valid`` and ``west_credit`` are 0, and a west row or an
+``east_credit`` pulse that arrives is dropped. On the AHB side
 ``STATUS.CORE_RESET`` is set through a synchronizer, and while it is set a
 read of a core-side register completes at once with the values given in the
 interface document, so the bus never waits on a core that is held in reset.
