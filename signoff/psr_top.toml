@@ -98,7 +98,7 @@ reason = "reset synchronizer of the core reset, asserted at once and released af
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "the core reset synchronizer's clear asserts at once, so the stall, ready and port registers that read it take their reset value at the next edge; release is synchronized by its two stages"
+reason = "the core reset synchronizer's clear asserts at once, so the stall, ready and port registers that read it take their reset value at the next edge, and release is synchronized by its two stages. The bench run +test=reset_core shows this: it asserts rst_n at random phases of clk in mid-traffic and checks that no transfer is taken, that loc_ready, east_valid and west_credit hold 0 until the release latency has passed, and that traffic restarts with results equal to the reference model"
 
 [[allow]]
 what = "unread_input"
