@@ -116,11 +116,22 @@ $(TOP_STAMPS)/detail_route: $(TOP_BUILD)/4_global_route.odb $(TOP_SDC) $(TOP_SET
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/detail_route
 	$(call run_top_stage,detail_route,$(call top_env,SS FF) $(PNR_RUN) flow/$(TOP)/detail_route.tcl)
 
+# ECO on the routed top: timing in both modes, repair and routing of the changes
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/5_1_eco.odb
+
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
+		flow/lib/eco.tcl $(wildcard flow/$(TOP)/eco_edits.tcl) $(wildcard $(FLOW_HOOKS)/eco.tcl) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/5_1_eco.odb: $(TOP_STAMPS)/eco
+	$(call run_top_stage,eco,$(call top_env,SS FF) $(PNR_RUN) flow/lib/eco.tcl)
+
 # Fill, final database, hand-off files and bumps
 .PHONY: top-final
 top-final: $(TOP_BUILD)/final/$(TOP).gds
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
+$(TOP_STAMPS)/final: $(TOP_BUILD)/5_1_eco.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
 		flow/$(TOP)/final.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/final.tcl) FORCE
 	$(content_stamp)
 

@@ -4,7 +4,7 @@ source flow/lib/util.tcl
 source flow/lib/load.tcl
 source flow/psr_top/clock_report.tcl
 
-load_stage 5_route
+load_stage 5_1_eco
 flow_hook final
 
 filler_placement $fill_cells
