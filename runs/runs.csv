@@ -6,3 +6,5 @@ tile_first_route,psr_tile,sign-off (PASS),24.8,0,5.4 (FF),0,0,2071.4,psr_tile_fi
 top_first_route,psr_top,sign-off (PASS),46.4,0,5.5 (FF),0,0,66290.2,psr_top_first_route.rst
 flat_final,psr_top with 16 tiles,flat timing of the final layouts,24.5,0,6.6 (FF),--,--,--,flat_final_reports.rst
 release_dac85c3,psr_tile and psr_top,make signoff from a clean checkout (PASS),46.4 (top),0,5.5 (top FF),0,0,--,release_signoff.rst
+top_eco_test,psr_top,ECO stage on a routed top built without its routed repair,57.8,0,6.4 (FF),--,0,66294.5,psr_top_eco.rst
+eco_committed,psr_tile and psr_top,ECO stage on the signed-off layouts (nothing to repair),21.4 (top),0,6.4 (top FF),--,0,--,psr_top_eco.rst
