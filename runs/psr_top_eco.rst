@@ -86,18 +86,31 @@ whose report counts were forced to zero, it stopped there on this database
 with "slack below 0 but no violating endpoint found in the report" and wrote
 no ``5_1_eco.odb``.
 
-We also ran the sign-off command's timing group on the result, from an
-uncommitted copy of ``signoff/psr_top.toml`` whose ``def`` and ``gds`` point
-at the test folder (``signoff run ... --only timing -j 4 --out
-build/signoff/eco_demo``, 11 minutes). All eight checks passed (slack,
-electrical, corners, clocks, constrained, exceptions, sdc, parasitics)::
+We also ran the sign-off command's timing group on the test top before and
+after the stage, each time from an uncommitted copy of
+``signoff/psr_top.toml`` whose ``def`` and ``gds`` point at a test folder
+(``signoff run ... --only timing -j 4``, about 11 minutes each). The layout
+before the stage went through the final stage as it was. Sign-off saw the
+same hold misses as the flow, and the stage cleared them::
 
-    PASS  slack        48 of 48 items passed, 187 s
-    figures: period_ns=1 setup_slack_ns=0.065798 hold_slack_ns=0.005521 timed_endpoints=27945 ...
-    slack hold/func/FF pass 0.005521 ns (at least 0), loc_data[16] to p0_data[16]$_DFF_P_/D
+    before  FAIL  slack  42 of 48 items passed
+            fail hold/func/FF: -0.00931 ns (at least 0), loc_data[514] to p0_data[514]$_DFF_P_/D; 4 of 12880 endpoints miss
+            fail hold/func/SS: -0.002588 ns (at least 0), loc_data[78] to p0_data[78]$_DFF_P_/D; 1 of 12880 endpoints miss
+    after   PASS  slack  48 of 48 items passed
+            slack hold/func/FF pass 0.005521 ns (at least 0), loc_data[16] to p0_data[16]$_DFF_P_/D
 
-Sign-off reads +65.8 ps of setup at SS and +5.5 ps of hold at FF in both
-modes, the same hold as the signed-off top (+5.5 ps).
+=========================== ============ ============
+sign-off figure             before       after
+=========================== ============ ============
+setup at SS, func (ps)      +65.8        +65.8
+hold at FF, func (ps)       -9.3         +5.5
+hold at SS, func (ps)       -2.6         +24.7
+hold at FF, shift (ps)      -9.3         +5.5
+endpoints missing hold, FF  4            0
+timing checks passed        7 of 8       8 of 8
+=========================== ============ ============
+
+After the stage, hold at FF equals the signed-off top's (+5.5 ps).
 
 A first version failed
 ----------------------
@@ -153,4 +166,4 @@ What was not checked
   never exercised. Neither case came up, and ASAP7's LEF has no antenna rules.
 * No functional or metal-only edit has been made yet, so the path through a
   level's ``eco_edits.tcl`` is untested.
-* The whole sign-off of the test database was not run.
+* The whole sign-off of the test database was not run, only its timing group.
