@@ -153,7 +153,9 @@ slew, cap, fanout failing   0            0            0            0
 The final stages ran again because they now read ``5_1_eco.odb``. Their
 databases, DEF, netlists, SPEF and constraints came out byte for byte equal to
 the signed-off ones, and the tile's abstract views and both GDS files were not
-rebuilt.
+rebuilt. The whole sign-off of the tile on the result (``signoff run
+signoff/psr_tile.toml -j 4``) gave ``SIGNOFF PASS psr_tile: 28 passed``. The
+top's whole sign-off was not run here.
 
 What was not checked
 --------------------
