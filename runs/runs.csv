@@ -7,3 +7,5 @@ top_first_route,psr_top,sign-off (PASS),46.4,0,5.5 (FF),0,0,66290.2,psr_top_firs
 flat_final,psr_top with 16 tiles,flat timing of the final layouts,24.5,0,6.6 (FF),--,--,--,flat_final_reports.rst
 release_dac85c3,psr_tile and psr_top,make signoff from a clean checkout (PASS),46.4 (top),0,5.5 (top FF),0,0,--,release_signoff.rst
 top_buffers,psr_top,final layout (flow extraction; sign-off not run),57.3,0,7.2 (FF),0,0 (router),65293.5,psr_top_buffers.rst
+top_eco_test,psr_top,ECO stage on a routed top built without its routed repair,57.8,0,6.4 (FF),--,0,66294.5,psr_top_eco.rst
+eco_committed,psr_tile and psr_top,ECO stage on the signed-off layouts (nothing to repair),21.4 (top),0,6.4 (top FF),--,0,--,psr_top_eco.rst
