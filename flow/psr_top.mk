@@ -110,7 +110,8 @@ $(TOP_BUILD)/4_global_route.odb: $(TOP_STAMPS)/global_route
 	$(call run_top_stage,global_route,$(call top_env,SS FF) $(PNR_RUN) flow/$(TOP)/global_route.tcl)
 
 $(TOP_STAMPS)/detail_route: $(TOP_BUILD)/4_global_route.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
-		flow/$(TOP)/detail_route.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/detail_route.tcl) $(wildcard $(FLOW_HOOKS)/top_repair.tcl) FORCE
+		flow/$(TOP)/detail_route.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/detail_route.tcl) $(wildcard $(FLOW_HOOKS)/top_repair.tcl) \
+		$(wildcard $(FLOW_HOOKS)/routed_repair.tcl) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/detail_route

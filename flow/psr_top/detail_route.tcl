@@ -22,9 +22,10 @@ if {$antennas > 0} {
 }
 puts "antenna violations: $antennas"
 
-# Setup, hold and limits on extracted wires, with new routes for the changes
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+# Setup, hold and limits on extracted wires, with new routes for the changes.
+# This is the router's own command, so it stands in a hook; without it the
+# ECO stage repairs the same failures with plain commands.
+flow_hook routed_repair
 
 # The database is written before extraction, which drops the router's patches.
 save_stage 5_route
