@@ -5,8 +5,7 @@
 # 35 um where the slew limit needs one every 150 um.
 set_signoff_parts -noise_cures 0
 
-# The clock tree and global routing runs pad only hold ends under the margin.
-# By default they also pad ends that meet it narrowly, and the repairs of
-# later stages move those ends again anyway. Detailed routing, whose wires
-# are final, keeps the default.
+# Global routing pads only hold ends under the margin. By default it also pads
+# ends that meet it narrowly, and the repair after detailed routing moves those
+# ends again anyway.
 set hold_repair_options -hold_missed_only
