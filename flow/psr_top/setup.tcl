@@ -104,9 +104,12 @@ set hold_margin 6
 set route_adjustment 0.10
 set route_adjustment_layers {M2-M3 M5-M7}
 # Slack that repair on routed estimates and wires keeps in hand, since
-# sign-off extracts the wires anew
+# sign-off extracts the wires anew. The routed hold repair pads only the ends
+# under its margin, and flat hold across the tiles came out about 1.4 ps under
+# the flow's own figure, so a hold margin of 8 ps keeps 5 ps or more in flat
+# timing.
 set route_setup_margin 10
-set route_hold_margin 3
+set route_hold_margin 8
 
 # Fill
 # Fillers only, of both flavors in use: the kit's decap cells have M1 shapes
