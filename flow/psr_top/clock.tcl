@@ -1,5 +1,5 @@
 # psr_top clock tree: trunk and taps by hand, trees below the taps, SRAM clocks
-# hung on the register tree, then setup repair at SS and hold repair at FF
+# hung on the register tree, then setup repair at SS
 
 source flow/lib/util.tcl
 source flow/lib/load.tcl
@@ -11,8 +11,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# Options of hold repair that the router's hook may add
-set hold_repair_options {}
 flow_hook cts
 flow_hook top_repair
 
@@ -260,11 +258,12 @@ report_insertion $build/reports/3_1_tree_clock.rpt
 save_stage 3_1_tree
 
 # Slew and load, the enables of the copied clock gates included, then setup
-# at SS and hold at FF
+# at SS. Hold is left to the routing stages. On placement estimates the port
+# registers miss hold by up to 66 ps, and padding them here left them about
+# 30 ps over the margin once routed.
 repair_design
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
