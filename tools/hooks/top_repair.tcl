@@ -1,4 +1,4 @@
-# Repair settings of the top's clock tree and routing runs
+# Repair settings of the top's placement, clock tree and routing runs
 # Repairs buffer for the limits and the budgets alone. Their own cures of nets
 # that neighbours could throw, on nets into or over the tiles, are off: no
 # check asks for them, and on the top's buses they put a repeater every 25 to
