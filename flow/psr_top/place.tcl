@@ -9,17 +9,22 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_dont_use $dont_use
 flow_hook place
+flow_hook top_repair
 
 # Global placement
+# Timing weights the nets, but the placer keeps none of its own buffers. On an
+# early spread of the cells they put 7,500 repeaters on the buses and the
+# control fan-out, 44 to 73 um apart where the slew limit needs one every
+# 150 um. The repairs after placement buffer for slew, length and setup.
 set scan_groups [scan_tile_groups]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 report_stage 2_1_global_place
 save_stage 2_1_global_place
 
 # Scan chains by location, then placement of the changed nets
 top_scan_stitch $scan_groups $scan_band $scan_ends_apart
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 save_stage 2_2_scan
 
