@@ -560,10 +560,8 @@ port buffers, repeaters, hold buffers and the clock tree, and the table below
 counts every buffer that the synthesized netlist does not have. Each buffer is
 classed by the net that it sits on, traced through buffer and inverter chains
 to the real driver and loads, and counted by the step that added it. The
-figures are those of the final top of the flow at 0c2323b, which the
-clean-checkout run at dac85c3 rebuilt unchanged (run records "First routed top
-and its sign-off" and "Whole sign-off from a clean checkout"). The table is
-written by ``make top-buffer-classes``.
+table is written by ``make top-buffer-classes`` from the final top of the
+flow at commit de199b9 (run record "Buffers of the top").
 
 .. include:: psr_top_buffers.rst
 
@@ -582,36 +580,41 @@ bit runs from the south edge up across its tile to the spine. Divided by
 150 um, the wire that each class drives needs about 1,100 repeaters on the
 west bus, 1,700 on the east bus, 200 on the local port's wires and 350 on the
 fan-out of scale, tag, stall and SRAM control, some 3,400 in all, beside the
-2,183 port buffers. The layout has about 16,700 there, one every 17 to 34 um.
-Of these, about 10,400 came in the repair after global routing, where the router
-also buffers nets that run into or over the tiles to sharpen their edges
-against crosstalk. No limit of this specification or of sign-off asks for
-that. Most of the others were placed by timing-driven global placement on an
-early spread of the cells.
+3,255 port buffers. The layout has 4,368, one every 58 to 92 um along the
+buses, so about 1,000 more than the slew limit alone needs. They come from
+the repair after placement, which buffers long nets for slew and length on
+placement estimates (2,765), and from setup repair (1,603).
+
+Earlier flows had about 16,700 repeaters there. The placer kept its own
+buffers from an early spread of the cells, and the repair after global
+routing also buffered nets that run into or over the tiles against crosstalk.
+No limit of this specification or of sign-off asks for that, and both are now
+off. Note that nothing in the flow or in sign-off analyzes crosstalk.
 
 The hold buffers at the input ports follow from the minimum input delay of
 0 ps against the mean clock arrival. The reference edge is taken early and
 the port register's edge late, with 5% of derate each way and no common clock
 path to credit, and the port registers sit at the ends of their gated
-branches. For example, at FF on the final layout ``west_data[5]`` starts at
-239.9 ps and its register's clock arrives at 278.2 ps. With 10 ps of
-uncertainty, a hold time of 7.9 ps and the flow's margin of 6 ps the path
-needs 52 ps, of which its port buffer gives 14 ps, so four ``BUFx2`` of
-11.5 ps each are needed, and it has five. On the final layout the port
-registers of the west and local buses hold at FF with 32 and 35 ps of slack on
-average where 6 ps are asked, so about 3,900 of the 5,813 hold buffers there
-are more than the budget needs.
+branches. For example, at FF on the layout of commit 0c2323b
+``west_data[5]`` starts at 239.9 ps and its register's clock arrives at
+278.2 ps. With 10 ps of uncertainty, a hold time of 7.9 ps and a margin of
+6 ps the path needs 52 ps, of which its port buffer gives 14 ps, so four
+``BUFx2`` of 11.5 ps each are needed. The west bus has 3,924 hold buffers,
+about four for each input, and the local port's inputs 1,406.
 
-The other hold buffers are nearly all on the east port outputs, whose minimum
-output delay is also 0 ps. The east register's clock-to-output, its inverter
-and the output buffer already give the check its 46 ps there, and the
-example ``east_data[5]`` holds with 40.9 ps, 29 ps of it from two hold
-buffers that it does not need. The clock tree is counted apart. Of the rest,
-489 buffers form the scan enable's tree to the sixteen tiles and every scan
-flop of the top.
+Port hold is padded only once routed wires are known: by the repair after
+global routing, and by the repair on extracted wires after detailed routing,
+with a margin of 8 ps and only on ends below it. The clock tree stage no
+longer repairs hold on placement estimates, which had padded the same paths
+a first time (3,158 buffers at commit 453eb1b). The margin of 8 ps covers the
+difference between the flow's extraction and sign-off's, which on one trial
+layout left a port path at +1.7 ps in sign-off against +8.3 ps in the flow.
 
-The run record "Buffers of the top" traces the repeaters and hold buffers
-beyond these needs to the flow's repair settings.
+The east outputs, whose minimum output delay is also 0 ps, now need almost
+no hold buffers (32), because the east register's clock-to-output, its
+inverter and the output buffer already give the check its 46 ps. The clock
+tree is counted apart. Of the rest, 178 buffers form the scan enable's tree
+to the sixteen tiles and every scan flop of the top.
 
 Verification
 ------------
