@@ -19,16 +19,16 @@ psr_top,bench_merge_latency_cycles,13
 psr_top,bench_merge_rate_pct,100
 psr_top,bench_workload_end_ns,3058
 psr_top,bench_workload_start_ns,229
-psr_top,cell_area_um2,4200.73
+psr_top,cell_area_um2,2946.33
 psr_top,core_area_um2,19794.7
 psr_top,die_area_um2,93198.4
 psr_top,excepted_endpoints,518
 psr_top,exceptions,16
-psr_top,hold_slack_ns,0.005492
+psr_top,hold_slack_ns,0.006503
 psr_top,max_delays_ns,1
 psr_top,period_ns,1
-psr_top,power_mw,305.943
-psr_top,setup_slack_ns,0.046446
+psr_top,power_mw,299.144
+psr_top,setup_slack_ns,0.032677
 psr_top,synth_cells,9347
-psr_top,timed_endpoints,27945
-psr_top,wire_length_um,779254
+psr_top,timed_endpoints,27943
+psr_top,wire_length_um,736396
