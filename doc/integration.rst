@@ -62,23 +62,23 @@ the flops of every instance as follows:
 ====== ====== ============ ============ ==========
 clock  corner mean (ps)    latest (ps)  skew (ps)
 ====== ====== ============ ============ ==========
-clk    SS     445.9        473.9        47.2
-clk    FF     263.3        279.0        30.6
-hclk   SS     140.2        140.9        1.7
-hclk   FF     76.7         77.2         1.4
+clk    SS     446.9        467.6        36.7
+clk    FF     263.3        276.3        26.2
+hclk   SS     131.2        131.8        1.6
+hclk   FF     72.0         72.7         1.6
 ====== ====== ============ ============ ==========
 
 These figures, and each instance's own, are in the generated report "Clock
-insertion and skew" (``make reports REPORT_LAYOUT=final`` at commit 24d8085).
+insertion and skew" (``make reports REPORT_LAYOUT=final`` at commit 54b67ec).
 The port budgets count from the mean arrival at the top's own registers,
-449.0 ps at SS and 263.1 ps at FF in the same report. The systolic array and
+446.9 ps at SS and 261.0 ps at FF in the same report. The systolic array and
 the neighbouring clusters balance their trees to that arrival, which is why
 every flop's insertion must stay within the cap of 595 ps.
 
-The SRAM banks are clocked ahead of the flops on purpose. At FF the banks of
-the even tile columns lead the flops' mean arrival by about 42 ps, and those
-of the odd columns by 54 to 59 ps. Each bank's figures are in the same
-report.
+The SRAM banks are clocked ahead of the flops on purpose. At FF the banks
+lead the flops' mean arrival by 37 to 58 ps, and at SS by 42 to 94 ps,
+depending on their place along the spine. Each bank's figures are in the
+same report.
 
 The reset path to loc_ready
 ---------------------------
@@ -93,9 +93,9 @@ asserting edge of ``rst_n`` passes through the arc.
 Our constraints bound every path from ``rst_n`` to 1,000 ps with
 ``set_max_delay -ignore_clock_latency`` and take away its hold check. With
 the output budget of 350 ps on ``loc_ready``, the arc must fit in 650 ps. On
-the final layouts it takes 232.4 ps at SS from the ``rst_n`` pin to the
-``loc_ready`` pin, leaving +417.6 ps (flat timing of mode func at SS, ``make
-reports REPORT_LAYOUT=final`` at commit 24d8085).
+the final layouts it takes 274.7 ps at SS from the ``rst_n`` pin to the
+``loc_ready`` pin, leaving +375.3 ps (flat timing of mode func at SS, ``make
+reports REPORT_LAYOUT=final`` at commit 54b67ec).
 
 At the cluster, the path runs from the source of ``rst_n`` through the arc to
 the registers of the systolic array that sample ``loc_ready``. If ``rst_n``
@@ -188,12 +188,12 @@ part                                                   power
 16 tiles, 6.92 mW each from the tile's own sign-off    110.7 mW
 16 banks, from their typical view and the activity     88.6 mW
 16 banks, 5 mW each added by the sign-off settings     80.0 mW
-the top's own cells (clock tree 3.1 mW)                26.7 mW
-total                                                  305.9 mW
+the top's own cells (clock tree 2.8 mW)                19.9 mW
+total                                                  299.1 mW
 ====================================================== ==========
 
-The figures are those of the sign-off runs recorded at commit 0c2323b (run
-record: First routed top and its sign-off). Note that the 5 mW a bank of the
+The figures are those of the sign-off runs recorded at commit 54b67ec (the
+tile's at 0c2323b, unchanged since). Note that the 5 mW a bank of the
 specification is added to what the bank's view already gives, so each bank
 counts about 10.5 mW in all. The top's static drop is computed at this
 power.
@@ -288,11 +288,11 @@ What was not checked
 --------------------
 
 Both levels pass their sign-off, but some of its checks are partial with
-this kit. The figures are from the sign-off runs recorded at commit 0c2323b.
+this kit. The figures are from the sign-off runs recorded at commit 54b67ec.
 
 * DRC ran on a sample of windows, 36 of the tile's 44 and 195 of the top's
   972. Markers of rules that stock blocks also break were not judged:
-  12,741 markers of 11 rules in the tile and 182,575 of 17 rules in the top.
+  12,741 markers of 11 rules in the tile and 174,874 of 17 rules in the top.
 * The kit has no layout of the SRAM macro, so DRC and LVS of the top took
   the banks as their LEF pins.
 * LVS traced the GDS's metal and vias to the cells' pins. No devices were
