@@ -448,7 +448,9 @@ The RTL is frozen at commit 3a0a3f2, in which the RTL last changed to join
 the tiles' scan chains. From here an RTL change needs a reason from a report,
 a review or a failing test. The outline is fixed at freeze as the die of
 352.944 x 264.060 um (1.34 to 1, longer east to west) that the floorplan below
-derives from the tile's measured area at 60% utilization.
+derives from the tile's measured area at 60% utilization. The sign-off limits
+hold this outline, and the tile's of 35.424 x 101.52 um, as goals on the die
+area.
 
 Floorplan
 ---------

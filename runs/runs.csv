@@ -10,3 +10,4 @@ top_buffers,psr_top,final layout (flow extraction; sign-off not run),57.3,0,7.2 
 top_eco_test,psr_top,ECO stage on a routed top built without its routed repair,57.8,0,6.4 (FF),--,0,66294.5,psr_top_eco.rst
 eco_committed,psr_tile and psr_top,ECO stage on the signed-off layouts (nothing to repair),21.4 (top),0,6.4 (top FF),--,0,--,psr_top_eco.rst
 top_buffer_causes,psr_top,final layout (flow extraction; sign-off slack/electrical/clocks only),44.2,0,8.1 (FF),0,0 (router),65035.8,psr_top_buffers.rst
+release_5fd8109,psr_tile and psr_top,"make signoff, signoff run --release and make handoff from a clean checkout (PASS)",32.7 (top),0,5.4 (tile FF),0,0,--,release_1_0.rst
