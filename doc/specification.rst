@@ -532,8 +532,10 @@ writes lose it, which their budget covers (a tile's ``result`` has 500 ps to
 the bank or the east register). The offset is made by a chain of small
 buffers per tile column between the column's tap and the banks, lengthened
 one buffer at a time until the banks' mean arrival at the fast corner reaches
-the registers' mean less 40 ps. At the slow corner the same chain gives about
-70 ps, which the write paths also cover.
+the registers' mean less 40 ps. Because the chain grows by whole buffers, the
+banks of release 1.0 lead the mean arrival at every flop by 37 to 58 ps at
+the fast corner, and by 42 to 94 ps at the slow one, which the write paths
+also cover (report "Clock insertion and skew").
 
 Timing budgets
 --------------
