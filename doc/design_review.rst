@@ -154,3 +154,118 @@ documentation.
      - The address-phase register is reset from the ``hresetn`` pin directly,
        and the data phase waits until the internal reset has ended.
      - ``test=reset_ahb``
+
+Release 1.1: ORDER_COUNT counts rows
+------------------------------------
+
+The change request for release 1.1 (``ORDER_COUNT`` steps once for each row
+with an order error of either kind or both) was reviewed by reading alone
+before any RTL was written. The reading had the specification, the interface
+and the change request as its only design input, and none of the RTL, model
+or testbench. Its twelve findings and what release 1.1 does with each are
+below. The last column names where the answer stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - where
+   * - C1
+     - The change does not say on which edge the single step falls for each
+       kind of row.
+     - must fix
+     - A row with a wrong local tag steps the counter as it leaves P0, as in
+       release 1.0. A row with only a wrong west tag steps it as it pops the
+       store at P1. A row with both steps it once, as it leaves P0.
+     - specification, Errors and counters
+   * - C2
+     - Moving every step to P1 would let ``STATUS.ORDER`` lead the count for
+       as long as a stall holds the row, and a row that never leaves P1 would
+       never be counted.
+     - must fix
+     - The reviewer's second proposal is taken: the local step stays at P0
+       and the carried bit only suppresses the west step, so every step
+       falls on the edge where ``ORDER`` is set, as in release 1.0.
+     - RTL, ``test=order``
+   * - C3
+     - The new bit belongs in the top's copy of the merge tag, must load only
+       when P0 advances, and must count only with the P1 valid bit.
+     - should fix
+     - ``p1_order`` in the merge control's tag pipeline loads on the advance
+       of P0 and is read only through the pop, which holds the P1 valid bit.
+       It has no reset, like the other tag fields, because no reset state of
+       it is ever read.
+     - RTL, specification, Pipeline
+   * - C4
+     - Most rows never pop the store (every slice but the last, and all rows
+       under ``CHAIN.FIRST``). A step tied to the pop would miss their local
+       errors, and heads discarded by a FIRST cluster must not count.
+     - must fix
+     - Local errors still step at P0 for every row, popping or not. A
+       discarded west row steps nothing and sets nothing, as before.
+     - specification, ``test=order``, ``test=chain``
+   * - C5
+     - ``ORDER_COUNT / MERGE_COUNT`` can still pass one for a while, because
+       ``MERGE_COUNT`` steps eleven stages later and the two reads fall on
+       different edges.
+     - should fix
+     - The interface states that the share is exact when ``STATUS.IDLE``
+       reads 1 before and after the two reads.
+     - interface, Where requests meet
+   * - C6
+     - Several passages of the specification and interface become wrong.
+     - must fix
+     - Reworded for release 1.1, each with one sentence on release 1.0.
+     - specification, interface
+   * - C7
+     - The documents do not fix the edge on which ``ORDER`` is set, so a
+       rewrite could delay it without breaking a written rule.
+     - should fix
+     - ``ORDER`` keeps its logic and its two event inputs. The west event of
+       a row whose local event came first is dropped, which cannot change
+       ``ORDER`` because that row's local event has set it and no capture can
+       clear it while the row is still in the pipeline. A testbench assertion
+       checks ``ORDER`` against release 1.0's rule on every edge.
+     - RTL comment, testbench assertion
+   * - C8
+     - Two rows can still step the counter on one edge (a local error
+       leaving P0 beside a west error leaving P1), and the 2^32 wrap cannot
+       be reached in simulation.
+     - note
+     - Two steps on one edge belong to two rows, which the change allows.
+       The interface says so. The wrap is unchanged from release 1.0 and is
+       not simulated.
+     - interface
+   * - C9
+     - The nearest chain may be one without top registers, or the hclk chain.
+     - must fix
+     - The ECO takes the nearest scan flop on the same clock net as the new
+       flop, which is a top clk register, and stitches the new flop just
+       ahead of it. The scan shift simulation traces the chains from the
+       netlist, so it follows the new length.
+     - ECO record, ``make scan-shift``
+   * - C10
+     - The new flop needs a leaf of the frozen tree, and the count enable is
+       a new path through frozen placement.
+     - should fix
+     - The flop takes the clock leaf of the nearest clk register. Flat
+       timing, the stall report and the clock report run on the changed top.
+     - ECO record
+   * - C11
+     - The bench's model counts two for a row with both errors, and the
+       change names no test.
+     - must fix
+     - The reference model and the bench's control model count rows.
+       ``test=order`` covers local only, west only and both, each also held
+       in P0 and in P1 by a stall.
+     - ``test=order``, testbench documentation
+   * - C12
+     - ``PARAMS`` is unchanged, so software cannot tell release 1.0 from 1.1.
+     - note
+     - Left as it is, because the change keeps every other register value.
+       The integration notes say how to tell them apart.
+     - integration notes
