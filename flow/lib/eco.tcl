@@ -122,10 +122,18 @@ proc eco_figures {name} {
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set failing [eco_figures 5_1_eco_before]
 
-# Functional and metal-only edits of a level stand in flow/<level>/eco_edits.tcl.
-# The first round sources it inside the incremental route, ahead of the
-# repairs, and a level that has one always gets that round.
-set edits flow/$level/eco_edits.tcl
+# Functional and metal-only edits of a level stand in flow/<level>/eco_edits.tcl,
+# or in the script that ECO_EDITS names. The first round sources it inside the
+# incremental route, ahead of the repairs, and a run with edits always gets
+# that round.
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    set edits $::env(ECO_EDITS)
+    if {![file exists $edits]} {
+        error "ECO: edits script $edits not found"
+    }
+} else {
+    set edits flow/$level/eco_edits.tcl
+}
 
 # Rounds of repair and routing
 # Repair times new wires by estimate, and the route can come out longer, so
@@ -277,6 +285,6 @@ if {!$rounds_run} {
     report_cells
     set failing [eco_figures 5_1_eco_after]
     if {[llength $failing]} {
-        puts "ECO: [join $failing {, }] still failing after round $rounds_run, see $build/reports/5_1_eco_after.rpt"
+        error "ECO: [join $failing {, }] still failing after round $rounds_run, see $build/reports/5_1_eco_after.rpt"
     }
 }
