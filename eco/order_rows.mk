@@ -1,0 +1,107 @@
+# Release 1.1: ORDER_COUNT counts rows, as a functional ECO on release 1.0's routed top
+# The patch applies to a copy of the sources under build/, and the release's
+# own sources and layouts stay as they are.
+
+ECO := order_rows
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCH := eco/$(ECO).patch
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/*) design.json
+
+# Registers whose next state the patch changes, by their RTL names
+ECO_REGISTERS := u_merge_ctrl.p1_order u_merge_ctrl.order_west_event
+
+eco_env = FLOW_LEVEL=$(TOP) FLOW_DESIGN=$(TOP) FLOW_BUILD=$(ECO_BUILD) FLOW_CORNER="$(1)" \
+	FLOW_RTL="$(ECO_RTL)" TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@echo "$(ECO) $(1): log in $(ECO_LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(ECO_LOGS)/$(1).log 2>&1; then \
+		echo "$(ECO) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -40 $(ECO_LOGS)/$(1).log; echo "$(ECO) $(1): failed"; exit 1; \
+	fi
+endef
+
+.PHONY: eco-src eco-synth eco-cone eco-layout eco-final
+
+# Patched copy of the sources
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_STAMPS)/src: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	$(content_stamp)
+
+$(ECO_SRC)/applied: $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/design.json
+	touch $@
+
+# Synthesis of the patched RTL with the release's settings
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+
+$(ECO_STAMPS)/synth: $(ECO_SRC)/applied $(ECO_RTL) $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOOL_FILES) FORCE
+	$(content_stamp)
+
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_STAMPS)/synth
+	$(call run_eco_stage,synth,$(call eco_env,SS) $(SYNTH_RUN))
+
+# Edit list: the changed registers' cones in the new netlist
+eco-cone: $(ECO_BUILD)/eco/cone.tcl
+
+$(ECO_BUILD)/eco/cone.tcl: $(ECO_BUILD)/synth/$(TOP).v $(TOP_BUILD)/synth/$(TOP).v scripts/eco_cone.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_cone.py --netlist $(ECO_BUILD)/synth/$(TOP).v --registers $(ECO_BUILD)/synth/$(TOP).registers.tsv \
+		--old-registers $(TOP_BUILD)/synth/$(TOP).registers.tsv --top $(TOP) \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef \
+		--changed $(ECO_REGISTERS) --out $@ > $(ECO_BUILD)/eco/cone.txt
+	@cat $(ECO_BUILD)/eco/cone.txt
+
+# The release's routed top, taken as the ECO's start
+$(ECO_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_BUILD)/views/fakeregfile_128x64_FF.lib: $(TOP_BANK_FF)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# ECO stage of the flow, with the top's edits script
+eco-layout: $(ECO_BUILD)/5_1_eco.odb
+
+$(ECO_STAMPS)/eco: $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/eco/cone.tcl $(ECO_BUILD)/views/fakeregfile_128x64_FF.lib $(TOP_SDC) $(TOP_SETUP) \
+		$(TOP_MACROS) flow/lib/eco.tcl flow/lib/eco_cone.tcl flow/$(TOP)/eco_$(ECO).tcl $(wildcard $(FLOW_HOOKS)/eco.tcl) FORCE
+	$(content_stamp)
+
+$(ECO_BUILD)/5_1_eco.odb: $(ECO_STAMPS)/eco
+	$(call run_eco_stage,eco,$(call eco_env,SS FF) ECO_EDITS=flow/$(TOP)/eco_$(ECO).tcl ECO_CONE=$(ECO_BUILD)/eco/cone.tcl \
+		$(PNR_RUN) flow/lib/eco.tcl)
+
+# Fill, final files and GDS, as for the release
+eco-final: $(ECO_BUILD)/final/$(TOP).gds
+
+$(ECO_STAMPS)/final: $(ECO_BUILD)/5_1_eco.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) \
+		flow/$(TOP)/final.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/final.tcl) FORCE
+	$(content_stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final
+	$(call run_eco_stage,final,$(call eco_env,SS FF) $(PNR_RUN) flow/$(TOP)/final.tcl)
+
+$(ECO_BUILD)/final/$(TOP).def: $(ECO_BUILD)/6_final.odb ;
+
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/final/$(TOP).def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/$(TILE).lef flow/lib/stream_gds.py FORCE
+	$(content_stamp)
+
+$(ECO_BUILD)/final/$(TOP).gds: $(ECO_STAMPS)/gds
+	$(call run_eco_stage,gds,python3 flow/lib/stream_gds.py --def $(ECO_BUILD)/final/$(TOP).def --top $(TOP) \
+		--platform $(PLATFORM_DIR) --macro-lef $(TOP_TILE_VIEWS)/$(TILE).lef \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --macro-gds $(TOP_TILE_GDS) \
+		--allow-empty 'fakeregfile_.*' -o $@)

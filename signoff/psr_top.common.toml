@@ -1,0 +1,106 @@
+# Settings of psr_top that hold for release 1.0 and its ECOs alike
+
+# Power from the sustained part of the workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psr_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "psr_tile"
+lef = "build/psr_tile/abstract/psr_tile.lef"
+gds = "build/psr_tile/final/psr_tile.gds"
+lib = { slow = "build/psr_tile/abstract/psr_tile_SS.lib", typical = "build/psr_tile/abstract/psr_tile_TT.lib", fast = "build/psr_tile/abstract/psr_tile_FF.lib" }
+
+# Budgets of the ports that the specification's limits leave open: the AHB
+# reset is timed with the AHB port, and scan ports and every port in shift
+# get the same or a looser share of the 10 ns shift period.
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.80]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "loc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["west_*", "east_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+
+# Clock-domain crossings, as the specification's table of crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_regs.read_request", "u_counters.read_ack", "core_rst_n"]
+reason = "two-flop synchronizers: the enable and the read request into clk, the read acknowledge and the core reset state into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.slices", "u_regs.chain"]
+reason = "configuration is static while CTRL.ENABLE is low and is captured when the synchronized enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_select"]
+reason = "the select is held by the AHB side while the synchronized read request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.read_data"]
+reason = "the read data is held by the core while the synchronized acknowledge is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "reset synchronizer of the core reset, asserted at once and released after two edges of clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the core reset synchronizer's clear asserts at once, so the stall, ready and port registers that read it take their reset value at the next edge, and release is synchronized by its two stages. The bench run +test=reset_core shows this: it asserts rst_n at random phases of clk in mid-traffic and checks that no transfer is taken, that loc_ready, east_valid and west_credit hold 0 until the release latency has passed, and that traffic restarts with results equal to the reference model"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave treats both alike (interface, AHB-Lite port)"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
