@@ -105,3 +105,32 @@ $(ECO_BUILD)/final/$(TOP).gds: $(ECO_STAMPS)/gds
 		--platform $(PLATFORM_DIR) --macro-lef $(TOP_TILE_VIEWS)/$(TILE).lef \
 		--macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --macro-gds $(TOP_TILE_GDS) \
 		--allow-empty 'fakeregfile_.*' -o $@)
+
+# The project's own checks on the changed top
+# They take the ECO's sign-off folder, as the release's take psr_top's, and the
+# tile of release 1.0.
+ECO_SIGNOFF := build/signoff/$(TOP)_$(ECO)
+ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
+
+.PHONY: eco-except eco-reports eco-scan-shift eco-xcheck eco-check-floorplan eco-checks
+
+eco-except: $(ECO_BUILD)/5_1_eco.odb
+	python3 scripts/eco_except.py --edits $(ECO_BUILD)/reports/5_1_eco_edits.txt --config $(ECO_CONFIG)
+
+eco-reports:
+	$(MAKE) --no-print-directory -k reports REPORT_LAYOUT=final REPORTS=build/reports/$(ECO) \
+		REPORT_TOP_DEF=$(ECO_BUILD)/final/$(TOP).def REPORT_TOP_SIGNOFF=$(ECO_SIGNOFF)
+
+eco-scan-shift: $(ECO_BUILD)/final/$(TOP).def $(SCAN_TILE_NETLIST)
+	@echo "scan-shift $(TOP) with the ECO: $(ECO_BUILD)/final/$(TOP).v with $(SCAN_TILE_NETLIST)"
+	@SIM_RUN="$(SIM_RUN)" scripts/scan_shift/run.sh $(DFT_BUILD)/scan_shift/$(TOP)_$(ECO) $(DFT_SEED) \
+		--top $(TOP) --netlist $(ECO_BUILD)/final/$(TOP).v --netlist $(SCAN_TILE_NETLIST) \
+		--model tb/models/fakeregfile_128x64.sv --design $(ECO_BUILD)/design.json $(call scan_options,$(TOP))
+
+eco-xcheck: $(ECO_SRC)/applied
+	@echo "xcheck $(TOP): patched RTL of $(ECO_SRC)"
+	@SIM_RUN="$(SIM_RUN)" scripts/xcheck/run.sh $(DFT_BUILD)/xcheck_$(ECO) $(DFT_SEED) $(ECO_SRC)
+
+eco-check-floorplan: $(ECO_BUILD)/final/$(TOP).def
+	python3 scripts/check_floorplan.py --level top --def $(ECO_BUILD)/final/$(TOP).def --setup flow/$(TOP)/setup.tcl \
+		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def

@@ -4,7 +4,7 @@
 # the parasitics that sign-off extracted at each corner. REPORT_EXTRACTION=flow
 # takes the flow's own extraction of the final layouts instead.
 REPORT_LAYOUT ?= placed
-REPORTS := build/reports/$(REPORT_LAYOUT)
+REPORTS ?= build/reports/$(REPORT_LAYOUT)
 REPORT_LOGS := $(REPORTS)/logs
 REPORT_THREADS ?= 4
 # The sessions take the router's plain command line, because the placement
@@ -12,6 +12,8 @@ REPORT_THREADS ?= 4
 # runs stop. The scripts judge the annotation themselves.
 REPORT_RUN = $(PNR) -exit -no_splash -threads $(REPORT_THREADS)
 REPORT_SIGNOFF ?= build/signoff
+REPORT_TILE_SIGNOFF ?= $(REPORT_SIGNOFF)/$(TILE)
+REPORT_TOP_SIGNOFF ?= $(REPORT_SIGNOFF)/$(TOP)
 # A test can tighten the limits: REPORT_SLACK_MARGIN, CLOCK_INSERTION_LIMIT and
 # CLOCK_SKEW_LIMIT in ps, and the options of check_targets.py in TARGET_OPTIONS.
 TARGET_OPTIONS ?=
@@ -39,9 +41,9 @@ REPORT_TILE_NETLIST ?= $(TILE_BUILD)/final/$(TILE).v
 REPORT_TOP_NETLIST ?= $(TOP_BUILD)/final/$(TOP).v
 report_spef = $(if $(filter $(TILE),$(1)),$(TILE_BUILD),$(TOP_BUILD))/final/$(1).spef
 else
-REPORT_TILE_NETLIST ?= $(REPORT_SIGNOFF)/$(TILE)/layout/final.v
-REPORT_TOP_NETLIST ?= $(REPORT_SIGNOFF)/$(TOP)/layout/final.v
-report_spef = $(REPORT_SIGNOFF)/$(1)/parasitics/$(2).spef
+REPORT_TILE_NETLIST ?= $(REPORT_TILE_SIGNOFF)/layout/final.v
+REPORT_TOP_NETLIST ?= $(REPORT_TOP_SIGNOFF)/layout/final.v
+report_spef = $(if $(filter $(TILE),$(1)),$(REPORT_TILE_SIGNOFF),$(REPORT_TOP_SIGNOFF))/parasitics/$(2).spef
 endif
 else
 $(error REPORT_LAYOUT is placed or final, not $(REPORT_LAYOUT))
@@ -136,5 +138,5 @@ check-targets: $(REPORT_INPUTS)
 	@python3 scripts/check_targets.py --layout $(REPORT_LAYOUT) \
 		--tile-netlist $(REPORT_TILE_NETLIST) --top-netlist $(REPORT_TOP_NETLIST) \
 		--tile-def $(REPORT_TILE_DEF) --top-def $(REPORT_TOP_DEF) --lef $(PLATFORM_DIR)/lef \
-		--tile-report $(REPORT_SIGNOFF)/$(TILE)/report.json --top-report $(REPORT_SIGNOFF)/$(TOP)/report.json \
+		--tile-report $(REPORT_TILE_SIGNOFF)/report.json --top-report $(REPORT_TOP_SIGNOFF)/report.json \
 		$(TARGET_OPTIONS) > $(REPORTS)/targets.txt; status=$$?; cat $(REPORTS)/targets.txt; exit $$status

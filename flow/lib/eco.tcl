@@ -80,8 +80,11 @@ proc eco_figures {name} {
             if {[worst_slack -max -scene $scene] < 0} {
                 lappend failing setup
             }
-            if {[worst_slack -min -scene $scene] < 0} {
+            set hold [worst_slack -min -scene $scene]
+            if {$hold < 0} {
                 lappend failing hold
+            } elseif {$hold < $::hold_floor} {
+                lappend failing hold_floor
             }
         }
         if {[dict size $limits]} {
@@ -120,6 +123,7 @@ proc eco_figures {name} {
 }
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set hold_floor 0
 set failing [eco_figures 5_1_eco_before]
 
 # Functional and metal-only edits of a level stand in flow/<level>/eco_edits.tcl,
@@ -133,6 +137,35 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     }
 } else {
     set edits flow/$level/eco_edits.tcl
+}
+
+# Edits must leave no hold end below the routed database's worst, up to the
+# margin. The timing repair would pad hundreds of ends that only its wire
+# estimates put under that floor, so each end that the extracted result puts
+# there gets one buffer ahead of its pin instead.
+if {[file exists $edits]} {
+    set worst_hold [tcl::mathfunc::min {*}[lmap scene {FF FF_shift} {worst_slack -min -scene $scene}]]
+    set hold_floor [expr {min($eco_hold_margin, $worst_hold)}]
+    puts [format "ECO: edits given, so hold ends that fall under %.1f ps are padded" $hold_floor]
+}
+set hold_pad_cell BUFx2_ASAP7_75t_R
+
+# Hold ends under the floor at FF, from the extracted timing
+proc hold_floor_ends {} {
+    set ends [dict create]
+    foreach scene {FF FF_shift} {
+        with_output_to_variable text [list report_checks -path_delay min -scenes $scene -format end \
+            -slack_max $::hold_floor -group_path_count 1000 -endpoint_path_count 1]
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(\S+/\S+)\s+(?:\([^)]*\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
+                dict set ends $pin $slack
+            }
+        }
+    }
+    if {![dict size $ends]} {
+        error "ECO: hold is under [format %.1f $::hold_floor] ps but the report names no end"
+    }
+    return $ends
 }
 
 # Rounds of repair and routing
@@ -179,6 +212,14 @@ for {set round 1} {$round <= $rounds && ([llength $failing] || ($round == 1 && [
     }
     if {"hold" in $failing} {
         repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+    } elseif {"hold_floor" in $failing} {
+        set pad 0
+        dict for {pin slack} $floor_ends {
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_pad_cell \
+                -buffer_name eco_hold_${round}_$pad -net_name eco_hold_net_${round}_$pad
+            puts [format "ECO round %d: hold pad ahead of %s (%.1f ps)" $round $pin $slack]
+            incr pad
+        }
     }
 
     # Legalize the new and resized cells alone
@@ -268,6 +309,9 @@ for {set round 1} {$round <= $rounds && ([llength $failing] || ($round == 1 && [
     save_stage 5_1_eco
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set failing [eco_figures 5_1_eco_round$round]
+    if {"hold_floor" in $failing} {
+        set floor_ends [hold_floor_ends]
+    }
     if {![llength $touched_cells]} {
         puts "ECO round $round: the repairs changed no cell, so no further round is run"
         break
