@@ -134,3 +134,38 @@ eco-xcheck: $(ECO_SRC)/applied
 eco-check-floorplan: $(ECO_BUILD)/final/$(TOP).def
 	python3 scripts/check_floorplan.py --level top --def $(ECO_BUILD)/final/$(TOP).def --setup flow/$(TOP)/setup.tcl \
 		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def
+
+# Hand-off views of the changed top, in a folder of their own
+ECO_HANDOFF := build/handoff_$(ECO)
+
+$(eval $(call handoff_level,$(TOP),$(ECO_BUILD),run_eco_stage,eco_env,$(ECO_BUILD)/abstract,$(ECO_HANDOFF)))
+
+$(ECO_STAMPS)/abstract: $(ECO_BUILD)/6_final.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) flow/lib/abstract.tcl FORCE
+	$(content_stamp)
+
+$(ECO_BUILD)/abstract/$(TOP).lef $(ECO_BUILD)/abstract/$(TOP)_SS.lib &: $(ECO_STAMPS)/abstract
+	$(call run_eco_stage,abstract_SS,$(call eco_env,SS) VIEW_STAGE=6_final $(PNR_VIEW_RUN) flow/lib/abstract.tcl)
+
+$(ECO_BUILD)/abstract/$(TOP)_FF.lib: $(ECO_STAMPS)/abstract
+	$(call run_eco_stage,abstract_FF,$(call eco_env,FF) VIEW_STAGE=6_final $(PNR_VIEW_RUN) flow/lib/abstract.tcl)
+
+$(ECO_BUILD)/final/bumps.tsv: $(ECO_BUILD)/6_final.odb ;
+
+$(ECO_HANDOFF)/$(TOP)/$(TOP).bumps.tsv: $(ECO_BUILD)/final/bumps.tsv $(HANDOFF_COMMIT)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/$(TOP)/$(TOP), \
+	.gds .lef .v .lvs.v _SS.spef _FF.spef _SS.lib _FF.lib .func.sdc .shift.sdc .bumps.tsv)
+
+# The pins and the bumps stay those of release 1.0, so its LEF and bump list
+# must equal the release's.
+.PHONY: eco-handoff-views
+eco-handoff-views: $(ECO_HANDOFF)/MANIFEST.tsv
+	cmp $(ECO_HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF)/$(TOP)/$(TOP).lef
+	cmp $(ECO_HANDOFF)/$(TOP)/$(TOP).bumps.tsv $(HANDOFF)/$(TOP)/$(TOP).bumps.tsv
+	@echo "eco-handoff-views: LEF and bump list equal release 1.0's"
+
+$(ECO_HANDOFF)/MANIFEST.tsv: $(ECO_HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
+	python3 flow/handoff/manifest.py --root $(ECO_HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
+		--level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv -o $@

@@ -10,7 +10,7 @@ HANDOFF_COMMIT := $(HANDOFF_STAMPS)/handoff_commit
 # top come from placement unless its final layout exists or is a goal.
 handoff:
 	@start=$$(date +%s); \
-	$(MAKE) tile-final tile-abstract && $(MAKE) top-final && $(MAKE) handoff-views && \
+	$(MAKE) tile-final tile-abstract && $(MAKE) top-final eco-final && $(MAKE) handoff-views eco-handoff-views && \
 	echo "handoff: done in $$(( $$(date +%s) - start )) s"
 
 # Commit that the views are built from. Every view depends on it, so the
@@ -21,32 +21,32 @@ $(HANDOFF_COMMIT): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): $$(cat $@)"; fi
 
 # Views of one level: $(1) level, $(2) its build folder, $(3) its stage runner,
-# $(4) its environment, $(5) the folder of its LEF and Liberty
+# $(4) its environment, $(5) the folder of its LEF and Liberty, $(6) the hand-off folder
 define handoff_level
-$(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v &: \
+$(6)/$(1)/$(1)_SS.spef $(6)/$(1)/$(1)_FF.spef $(6)/$(1)/$(1).v $(6)/$(1)/$(1).lvs.v &: \
 		$(2)/6_final.odb flow/handoff/views.tcl $(HANDOFF_COMMIT)
-	$$(call $(3),handoff_views,$$(call $(4),SS FF) HANDOFF_DIR=$(HANDOFF)/$(1) $$(PNR_VIEW_RUN) flow/handoff/views.tcl)
+	$$(call $(3),handoff_views,$$(call $(4),SS FF) HANDOFF_DIR=$(6)/$(1) $$(PNR_VIEW_RUN) flow/handoff/views.tcl)
 
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef \
+$(6)/$(1)/$(1).%.sdc: $(6)/$(1)/$(1)_SS.spef $(6)/$(1)/$(1)_FF.spef \
 		$(wildcard constraints/$(1).*.sdc) flow/handoff/constraints.tcl
-	$$(call $(3),handoff_$$*_sdc,$$(call $(4),SS FF) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_MODE=$$* \
+	$$(call $(3),handoff_$$*_sdc,$$(call $(4),SS FF) HANDOFF_DIR=$(6)/$(1) HANDOFF_MODE=$$* \
 		$$(PNR_VIEW_RUN) flow/handoff/constraints.tcl)
 
-$(HANDOFF)/$(1)/$(1).gds: $(2)/final/$(1).gds $(HANDOFF_COMMIT)
+$(6)/$(1)/$(1).gds: $(2)/final/$(1).gds $(HANDOFF_COMMIT)
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(5)/$(1).lef $(HANDOFF_COMMIT)
+$(6)/$(1)/$(1).lef: $(5)/$(1).lef $(HANDOFF_COMMIT)
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(5)/$(1)_%.lib $(HANDOFF_COMMIT)
+$(6)/$(1)/$(1)_%.lib: $(5)/$(1)_%.lib $(HANDOFF_COMMIT)
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 endef
 
-$(eval $(call handoff_level,$(TILE),$(TILE_BUILD),run_stage,tile_env,$(TILE_BUILD)/abstract))
-$(eval $(call handoff_level,$(TOP),$(TOP_BUILD),run_top_stage,top_env,$(TOP_BUILD)/abstract))
+$(eval $(call handoff_level,$(TILE),$(TILE_BUILD),run_stage,tile_env,$(TILE_BUILD)/abstract,$(HANDOFF)))
+$(eval $(call handoff_level,$(TOP),$(TOP_BUILD),run_top_stage,top_env,$(TOP_BUILD)/abstract,$(HANDOFF)))
 
 # Abstract of the top, one corner in each session, as for the tile
 top-abstract: $(TOP_BUILD)/abstract/$(TOP).lef $(TOP_BUILD)/abstract/$(TOP)_FF.lib
