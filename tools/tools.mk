@@ -21,6 +21,9 @@ SYNTH_RUN = $(SYNTH) --no-guess --allow OUT-012 tools/synth.tcl
 # a non-unate arc that the SS library lacks. It is passed by (STA-1122), and
 # the unate arcs that both libraries share still time the cells.
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS) --no-guess --allow STA-1122
+# The ECO stage test reroutes a spoiled tile outside the stage hooks, so it
+# passes DRT-9890 (density rules that need metal fill) as detailed routing does.
+PNR_SPOIL_RUN = $(PNR_RUN) --allow DRT-9890
 EQUIV_RUN = tools/equivalence.sh
 TOOL_FILES := tools/tools.mk tools/synth.tcl
 
