@@ -30,7 +30,9 @@ endef
 
 .PHONY: eco-src eco-synth eco-cone eco-layout eco-final
 
-# Patched copy of the sources
+# Patched copy of the sources. The patched generator makes the copy's cases
+# again, because release 1.1 changes the expected ORDER_COUNT of order_west
+# and adds order_rows.
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_STAMPS)/src: $(ECO_PATCH) $(ECO_SOURCES) FORCE
@@ -41,6 +43,7 @@ $(ECO_SRC)/applied: $(ECO_STAMPS)/src
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb tests design.json $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_BUILD)/cases.log
 	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/design.json
 	touch $@
 
