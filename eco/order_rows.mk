@@ -172,3 +172,24 @@ eco-handoff-views: $(ECO_HANDOFF)/MANIFEST.tsv
 $(ECO_HANDOFF)/MANIFEST.tsv: $(ECO_HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
 	python3 flow/handoff/manifest.py --root $(ECO_HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
 		--level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv -o $@
+
+# Pictures of the changed top with the ECO's cells marked: the whole die, and
+# the patch's neighbourhood. Marking needs the viewer's window, which the
+# offscreen platform gives without a display.
+ECO_DRAW = LAYOUT_DEF=$(ECO_BUILD)/final/$(TOP).def \
+	LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
+	LAYOUT_HIGHLIGHT="eco_* u_merge_ctrl.p1_order*" QT_QPA_PLATFORM=offscreen
+
+.PHONY: eco-draw
+eco-draw: $(ECO_BUILD)/6_final.png $(ECO_BUILD)/6_final_patch.png
+
+$(ECO_BUILD)/6_final.png: $(ECO_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
+	$(call run_eco_stage,draw,$(ECO_DRAW) LAYOUT_PNG=$@ $(LAYOUT_VIEWER) -gui scripts/draw_layout.tcl)
+	@test -s $@ || { echo "$@ was not drawn"; exit 1; }
+
+$(ECO_BUILD)/6_final_patch.png: $(ECO_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
+	$(call run_eco_stage,draw_patch,$(ECO_DRAW) LAYOUT_AREA="150 112 195 146" LAYOUT_PNG=$@ \
+		$(LAYOUT_VIEWER) -gui scripts/draw_layout.tcl)
+	@test -s $@ || { echo "$@ was not drawn"; exit 1; }

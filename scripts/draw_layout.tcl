@@ -20,7 +20,27 @@ foreach net [$block getNets] {
     }
 }
 
+# Cells to mark, by name patterns, in the viewer's highlight colors
+if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+    set group 0
+    foreach pattern $::env(LAYOUT_HIGHLIGHT) {
+        set found [select -type Inst -name $pattern -highlight $group]
+        puts "highlight $group: $pattern, $found cells"
+        if {!$found} {
+            error "no cell matches $pattern"
+        }
+        incr group
+    }
+}
+
+# The whole die, or LAYOUT_AREA as {x0 y0 x1 y1} in um
 set die [$block getDieArea]
-set microns_per_pixel [expr {double([$die dx]) / [$block getDbUnitsPerMicron] / $width}]
-save_image -resolution $microns_per_pixel $image
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(LAYOUT_AREA)]} {
+    set area $::env(LAYOUT_AREA)
+} else {
+    set area [list 0 0 [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+}
+set microns_per_pixel [expr {([lindex $area 2] - [lindex $area 0]) / $width}]
+save_image -area $area -resolution $microns_per_pixel $image
 exit
