@@ -228,9 +228,11 @@ below. The last column names where the answer stands.
      - ``ORDER`` keeps its logic and its two event inputs. The west event of
        a row whose local event came first is dropped, which cannot change
        ``ORDER`` because that row's local event has set it and no capture can
-       clear it while the row is still in the pipeline. A testbench assertion
-       checks ``ORDER`` against release 1.0's rule on every edge.
-     - RTL comment, testbench assertion
+       clear it while the row is still in the pipeline. The bench, which
+       sees only the ports, compares ``STATUS.ORDER`` with its model at every
+       register read, also while order rows are held in P0 and P1. ``ORDER``
+       is not compared on every edge.
+     - RTL comment, ``test=order``
    * - C8
      - Two rows can still step the counter on one edge (a local error
        leaving P0 beside a west error leaving P1), and the 2^32 wrap cannot

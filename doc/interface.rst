@@ -142,6 +142,13 @@ described there as well. ``PARAMS`` reads 0x00061610 with the chosen sizes (``BY
 Where requests meet
 -------------------
 
+``ORDER_COUNT`` counts rows with an order error (from release 1.1), so
+``ORDER_COUNT / MERGE_COUNT`` is the share of rows merged out of order. The
+share is exact only when ``STATUS.IDLE`` reads 1 before and after the two
+counter reads. While rows are in flight the order count can lead by up to the
+eleven rows between P1 and E, because a row is counted at P0 or P1 and merged
+at E, and the two reads sample the core at different edges.
+
 =============================================== ==========================================
 case                                            outcome
 =============================================== ==========================================
@@ -164,8 +171,10 @@ a counter read while the counter steps          the read returns the count as of
                                                 0x00000001
 an SRAM read and write of one word in a cycle   cannot happen: slice ``k+1`` of a row
                                                 comes at least 32 rows after slice ``k``
-a row with a wrong local tag and a wrong west   ``ORDER`` set, ``ORDER_COUNT`` steps by two
-tag
+a row with a wrong local tag and a wrong west   ``ORDER`` set, ``ORDER_COUNT`` steps by one
+tag                                             (by two in release 1.0)
+a row with a wrong local tag leaves P0 while    ``ORDER_COUNT`` steps by two at that edge,
+another row pops a wrong west tag               one for each row
 =============================================== ==========================================
 
 Tile ports

@@ -65,8 +65,8 @@ tags are ``{slot[1:0], row[4:0]}``. Each slot has an arrival counter that holds
 the expected slice and row. The slot field of a local tag selects the counter,
 and the counter, not the tag, decides the merge. A wrong slot field therefore
 steps another slot's counter, and the rows of both slots that follow mismatch
-too, so ``ORDER_COUNT`` counts mismatched tags, not the bad tags that caused
-them. The counter steps through
+too, so ``ORDER_COUNT`` counts rows with mismatched tags, not the bad tags
+that caused them. The counter steps through
 rows 0 to 31 and then to the next slice. After row 31 of slice
 ``SLICES[t] - 1`` it returns to slice 0 row 0, so the next output tile of the
 slot can follow at once.
@@ -114,6 +114,10 @@ B2, B3   tile   ``acc + sum``
 R        tile   result register, also the SRAM write data
 E        top    east port register, or the SRAM write
 ======== ====== ==========================================================
+
+The result of the local tag check travels with its row from P0 to P1 as one
+bit of the top's merge tag (``p1_order``, from release 1.1), loaded when P0
+advances and held by the stall like the other fields.
 
 A row taken by the local port at edge 0 is in P0 after that edge and in the
 east port register after edge 12, and the downstream cluster samples it at
@@ -307,9 +311,18 @@ MERGE_COUNT        rows that leave stage E (write-backs and east rows)
 STALL_COUNT        cycles with ``stall_q`` set, outside reset
 WEST_COUNT         west rows taken by the west port register, outside reset
 EAST_COUNT         rows sent on the east port
-ORDER_COUNT        mismatched tags (a row with both a wrong local tag and a
-                   wrong west tag counts two)
+ORDER_COUNT        rows with a wrong local tag, a wrong west tag or both
 ================== ==========================================================
+
+``ORDER_COUNT`` steps exactly once for each row with an order error, on the
+edge where ``ORDER`` is set for that row. A row with a wrong local tag steps
+it as it leaves P0, whether or not its west tag is also wrong. A row whose
+only error is its west tag steps it as it pops the store and leaves P1. A
+local row that leaves P0 and another row that pops the store at the same
+edge step it by two, one for each row. Release 1.0 counted tags instead, so a
+row with both tags wrong stepped the count by two. ``ORDER`` itself is set as
+before: the dropped west step belongs to a row whose local step has already
+set it, and no capture can clear it while that row is still in the pipeline.
 
 Resets
 ------
@@ -427,6 +440,11 @@ location, to the eleven chains of four tile chains, and stitches the ``hclk``
 chain. The longest chain is then within about 10% of the mean of 3,220. In
 mode ``shift`` both ``scan_en`` and ``test_mode`` are 1.
 
+The release 1.1 ECO adds one ``clk`` scan flop (``p1_order``) to the top. It
+is stitched into chain 6 just ahead of its nearest ``clk`` register, so that
+chain holds 3,126 flops instead of 3,125 and its scan output is no longer
+inverted.
+
 Sizes
 -----
 
@@ -451,6 +469,13 @@ a review or a failing test. The outline is fixed at freeze as the die of
 derives from the tile's measured area at 60% utilization. The sign-off limits
 hold this outline, and the tile's of 35.424 x 101.52 um, as goals on the die
 area.
+
+Release 1.1 changes ``ORDER_COUNT`` to count rows, because software reads
+the share of rows merged out of order as ``ORDER_COUNT / MERGE_COUNT``. The
+change is made as a patch to a copy of the frozen RTL and as a functional ECO
+on release 1.0's routed top. The tile, the ports and every other register
+are unchanged, and the RTL of release 1.0 still builds and signs off as it
+did.
 
 Floorplan
 ---------
