@@ -276,6 +276,22 @@ stand alone. Their ``-reference_pin`` names one register of the routed
 clock tree, and their first comment lines name the source file and that
 register.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register's behaviour: ``ORDER_COUNT`` counts rows
+with an order error once each, where release 1.0 counted a row with both tags
+wrong twice (specification, Errors and counters). Nothing changes at the
+pins. The top's LEF and bump list are byte for byte those of release 1.0, and
+the tile's views are unchanged. The integrating team must take the top's new
+GDS, netlist, LVS netlist, SPEF, Liberty and SDC, which ``make handoff``
+writes under ``build/handoff_order_rows``. Scan chain 6 is one flop longer
+(3,126) and its output is no longer inverted.
+
+``PARAMS`` reads the same in both releases, so software cannot tell them
+apart from the registers. A system that must know which count it reads has
+to carry the release with the part, outside the fabric.
+
 Estimates
 ---------
 
