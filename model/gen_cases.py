@@ -482,6 +482,21 @@ def case_order_west(seed):
     return case
 
 
+def case_order_rows(seed):
+    """Rows wrong on the local tag, the west tag or both, side by side."""
+    # The bench holds these rows in P0 and P1 with a stall. Rows 40 to 43 of
+    # the two tiles are local only, west only, both and local only, so each
+    # kind sits once in P1 with another kind in P0.
+    rng = random.Random(seed)
+    case = Case("order_rows", seed, 0, [1, 1, 1, 1], "rows wrong on the local tag, the west tag or both")
+    wrong_local = {40: local_tag(3, 0, 8), 42: local_tag(0, 0, 26), 43: local_tag(0x100, 0, 27)}
+    for index in range(2 * ROWS):
+        row = index % ROWS
+        case.add_local(0, 0, row, random_normal(rng, 120, 134), random_row(rng), wrong_local.get(index))
+    case.west_tags_override = {41: west_tag(2, 9), 42: west_tag(0, 11)}
+    return case
+
+
 def case_overflow(seed, link_entries):
     """West rows sent without credits before any local row."""
     rng = random.Random(seed)
@@ -547,6 +562,7 @@ def all_cases(base_seed, link_entries):
         case_first(seed + 9, True),
         case_order_local(seed + 10),
         case_order_west(seed + 11),
+        case_order_rows(seed + 15),
         case_overflow(seed + 12, link_entries),
         case_credit(seed + 13),
     ]

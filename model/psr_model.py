@@ -70,7 +70,7 @@ WestRow = collections.namedtuple("WestRow", "tag data")
 EastRow = collections.namedtuple("EastRow", "tag data")
 
 # A local row after the arrival counter lookup at P0
-Merge = collections.namedtuple("Merge", "slot row kslice first last needs_nbr scale data")
+Merge = collections.namedtuple("Merge", "slot row kslice first last needs_nbr order scale data")
 
 
 class Fabric:
@@ -157,7 +157,8 @@ class Fabric:
             raise RuntimeError("local row offered while intake is off")
         kslice_tag, slot, row_tag = split_local_tag(tag)
         kslice, row = self.counter[slot]
-        if (kslice_tag, row_tag) != (kslice, row):
+        order = (kslice_tag, row_tag) != (kslice, row)
+        if order:
             self.errors |= STATUS_ORDER
             self.order_count = (self.order_count + 1) & COUNTER_MASK
 
@@ -167,7 +168,7 @@ class Fabric:
         needs_nbr = last and not self.captured_chain & CHAIN_FIRST
         if needs_nbr:
             self.nbr_requests.append(west_tag(slot, row))
-        self.waiting.append(Merge(slot, row, kslice, first, last, needs_nbr, scale, list(data)))
+        self.waiting.append(Merge(slot, row, kslice, first, last, needs_nbr, order, scale, list(data)))
 
         if row == ROWS - 1:
             self.counter[slot] = (0 if last else kslice + 1, 0)
@@ -214,9 +215,12 @@ class Fabric:
         if row.needs_nbr:
             head = self.store.popleft()
             self.credits_returned += 1
+            # ORDER_COUNT counts rows, so a row already counted for its
+            # local tag is not counted again for its west tag.
             if head.tag != west_tag(row.slot, row.row):
                 self.errors |= STATUS_ORDER
-                self.order_count = (self.order_count + 1) & COUNTER_MASK
+                if not row.order:
+                    self.order_count = (self.order_count + 1) & COUNTER_MASK
             nbr = head.data
         else:
             nbr = [NEG_ZERO] * COLUMNS
