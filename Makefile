@@ -12,7 +12,7 @@ include flow/reports.mk
 include flow/dft.mk
 include flow/handoff.mk
 include flow/buffers.mk
-include eco/order_rows.mk
+include eco/eco.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci

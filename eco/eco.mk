@@ -1,8 +1,17 @@
-# Release 1.1: ORDER_COUNT counts rows, as a functional ECO on release 1.0's routed top
-# The patch applies to a copy of the sources under build/, and the release's
-# own sources and layouts stay as they are.
+# A functional ECO on the released routed top, named by ECO (make eco-final ECO=name)
+# A change after release is a patch, eco/$(ECO).patch, to the sources (RTL,
+# model, case generator, bench), applied to a copy under build/, so that the
+# release's own sources and layouts stay as they are. It also needs:
+#   eco/$(ECO).registers         registers whose next state the patch changes,
+#                                by their RTL names, one per line
+#   flow/$(TOP)/eco_$(ECO).tcl   the edits script of the flow's ECO stage
+#   signoff/$(TOP)_$(ECO).toml   its sign-off configuration, with [frozen]
+# Release 1.1 was made this way (eco/order_rows.patch at its own commit); its
+# patch is in the sources since, so no ECO is set here and the rules below are
+# defined only when one is named.
 
-ECO := order_rows
+ECO ?=
+ifneq ($(ECO),)
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_LOGS := $(ECO_BUILD)/logs
@@ -12,7 +21,11 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/*) design.json
 
 # Registers whose next state the patch changes, by their RTL names
-ECO_REGISTERS := u_merge_ctrl.p1_order u_merge_ctrl.order_west_event
+ECO_REGISTERS := $(shell cat eco/$(ECO).registers)
+# Cells marked in the pictures besides the stage's eco_* cells, and the
+# neighbourhood drawn
+ECO_HIGHLIGHT ?= $(ECO_REGISTERS:%=%*)
+ECO_AREA ?= 0 0 352.944 264.060
 
 eco_env = FLOW_LEVEL=$(TOP) FLOW_DESIGN=$(TOP) FLOW_BUILD=$(ECO_BUILD) FLOW_CORNER="$(1)" \
 	FLOW_RTL="$(ECO_RTL)" TILE_VIEWS=$(TOP_TILE_VIEWS)
@@ -31,8 +44,7 @@ endef
 .PHONY: eco-src eco-synth eco-cone eco-layout eco-final
 
 # Patched copy of the sources. The patched generator makes the copy's cases
-# again, because release 1.1 changes the expected ORDER_COUNT of order_west
-# and adds order_rows.
+# again, since a change of function changes the expected registers.
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_STAMPS)/src: $(ECO_PATCH) $(ECO_SOURCES) FORCE
@@ -161,26 +173,26 @@ $(ECO_HANDOFF)/$(TOP)/$(TOP).bumps.tsv: $(ECO_BUILD)/final/bumps.tsv $(HANDOFF_C
 ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/$(TOP)/$(TOP), \
 	.gds .lef .v .lvs.v _SS.spef _FF.spef _SS.lib _FF.lib .func.sdc .shift.sdc .bumps.tsv)
 
-# The pins and the bumps stay those of release 1.0, so its LEF and bump list
-# must equal the release's.
+# The pins and the bumps stay the release's, so its LEF and bump list must
+# equal the release's.
 .PHONY: eco-handoff-views
 eco-handoff-views: $(ECO_HANDOFF)/MANIFEST.tsv
 	cmp $(ECO_HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF)/$(TOP)/$(TOP).lef
 	cmp $(ECO_HANDOFF)/$(TOP)/$(TOP).bumps.tsv $(HANDOFF)/$(TOP)/$(TOP).bumps.tsv
-	@echo "eco-handoff-views: LEF and bump list equal release 1.0's"
+	@echo "eco-handoff-views: LEF and bump list equal the release's"
 
 $(ECO_HANDOFF)/MANIFEST.tsv: $(ECO_HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
 	python3 flow/handoff/manifest.py --root $(ECO_HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
 		--level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv -o $@
 
 # Pictures of the changed top with the ECO's cells marked: the whole die, and
-# the patch's neighbourhood. Marking needs the viewer's window, which the
+# the patch's neighbourhood (ECO_AREA, in um: x0 y0 x1 y1). Marking needs the viewer's window, which the
 # offscreen platform gives without a display.
 ECO_DRAW = LAYOUT_DEF=$(ECO_BUILD)/final/$(TOP).def \
 	LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
-	LAYOUT_HIGHLIGHT="eco_* u_merge_ctrl.p1_order*" QT_QPA_PLATFORM=offscreen
+	LAYOUT_HIGHLIGHT="eco_* $(ECO_HIGHLIGHT)" QT_QPA_PLATFORM=offscreen
 
 .PHONY: eco-draw
 eco-draw: $(ECO_BUILD)/6_final.png $(ECO_BUILD)/6_final_patch.png
@@ -190,6 +202,14 @@ $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
 	@test -s $@ || { echo "$@ was not drawn"; exit 1; }
 
 $(ECO_BUILD)/6_final_patch.png: $(ECO_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
-	$(call run_eco_stage,draw_patch,$(ECO_DRAW) LAYOUT_AREA="150 112 195 146" LAYOUT_PNG=$@ \
+	$(call run_eco_stage,draw_patch,$(ECO_DRAW) LAYOUT_AREA="$(ECO_AREA)" LAYOUT_PNG=$@ \
 		$(LAYOUT_VIEWER) -gui scripts/draw_layout.tcl)
 	@test -s $@ || { echo "$@ was not drawn"; exit 1; }
+
+else
+
+.PHONY: eco-src eco-synth eco-cone eco-layout eco-final eco-except eco-reports eco-draw
+eco-src eco-synth eco-cone eco-layout eco-final eco-except eco-reports eco-draw:
+	@echo "name the change: make $@ ECO=name, with eco/name.patch (see eco/eco.mk)"; exit 1
+
+endif

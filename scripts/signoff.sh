@@ -1,7 +1,6 @@
 #!/bin/bash
 # Whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command at each level, then the project's own reports and checks, and the
-# same for the ECO of release 1.1.
+# command at each level, then the project's own reports and checks.
 # Every step runs even after a failure, and the last line counts them.
 
 cd "$(dirname "$0")/.." || exit 2
@@ -48,16 +47,6 @@ step "flat timing, stall and clock reports" make -k reports REPORT_LAYOUT=final
 step "scan shift" make scan-shift
 step "four-state reset check" make xcheck
 step "floorplan checks" make tile-check-floorplan top-check-floorplan
-
-# Release 1.1: the ECO on release 1.0's routed top, its sign-off, and the same
-# checks on the changed top
-step "ECO to GDS" make eco-final
-step "ECO except list" make eco-except
-step "ECO sign-off" signoff_step $logs/psr_top_order_rows.log signoff/psr_top_order_rows.toml
-step "ECO flat timing, stall and clock reports" make eco-reports
-step "ECO scan shift" make eco-scan-shift
-step "ECO four-state reset check" make eco-xcheck
-step "ECO floorplan checks" make eco-check-floorplan
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
