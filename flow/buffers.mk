@@ -4,6 +4,9 @@
 BUFFER_REPORT_RUN ?= openroad -python -no_splash -exit
 BUFFER_STAGES := 2_1_global_place 2_2_scan 2_3_repair_design 2_place 3_1_tree 3_cts 4_global_route 5_route
 BUFFER_TABLE ?= doc/psr_top_buffers.rst
+# Most buffers of a class on the final top (specification, Buffers added by
+# the layout); 'repeaters' counts the non-port buffers of the wire classes.
+BUFFER_LIMITS ?= hold, input ports=2171;hold, elsewhere=85;repeaters=3800
 
 .PHONY: top-buffer-classes
 top-buffer-classes: scripts/buffer_classes.py
@@ -17,4 +20,5 @@ top-buffer-classes: scripts/buffer_classes.py
 		--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
 		--rc $(PLATFORM_DIR)/setRC.tcl \
 		$(foreach stage,$(BUFFER_STAGES),--stage $(stage)=$(TOP_BUILD)/$(stage).def) \
-		--command "make top-buffer-classes$(if $(filter-out doc/psr_top_buffers.rst,$(BUFFER_TABLE)), BUFFER_TABLE=$(BUFFER_TABLE))" --list $(TOP_BUILD)/reports/buffers.tsv -o $(BUFFER_TABLE)
+		--command "make top-buffer-classes$(if $(filter-out doc/psr_top_buffers.rst,$(BUFFER_TABLE)), BUFFER_TABLE=$(BUFFER_TABLE))" --list $(TOP_BUILD)/reports/buffers.tsv -o $(BUFFER_TABLE) \
+		--limits "$(BUFFER_LIMITS)"

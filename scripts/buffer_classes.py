@@ -21,7 +21,7 @@ STEPS = [
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("placement and setup repair", re.compile(r"^(rebuffer|split)\d")),
     ("slew, load and length repair", re.compile(r"^(load_slew|max_length|wire)\d")),
-    ("hold repair", re.compile(r"^hold\d")),
+    ("hold repair", re.compile(r"^(hold|port_hold)\d")),
     ("clock tree", re.compile(r"^(clkbuf|clk_)")),
 ]
 
@@ -50,6 +50,9 @@ def parse_arguments():
     parser.add_argument("--rest-groups", type=int, default=6)
     parser.add_argument("--command", default="", help="command line named in the table's heading")
     parser.add_argument("--list", help="also write every buffer with its class, step and stage to this file")
+    parser.add_argument("--limits", default="", metavar="CLASS=COUNT;...",
+                        help="fail if a class, or 'repeaters' (the non-port buffers of the wire classes), "
+                             "has more buffers than COUNT")
     parser.add_argument("-o", "--out", required=True)
     return parser.parse_args()
 
@@ -543,12 +546,34 @@ def main():
             layers[row["category"]].update(layer_lengths(row["sink"].getWire(), design.dbu))
 
     write_report(arguments, rows, stages, layers, masters, cells, rc, slew_limit, design)
+    over = check_limits([limit for limit in arguments.limits.split(";") if limit.strip()], rows)
     if arguments.list:
         with open(arguments.list, "w") as out:
             out.write("buffer\tcell\tclass\tstep\tstage\twire_um\tdriven_by\tloads\n")
             for row in rows:
                 out.write("\t".join([plain(row["inst"].getName()), row["master"], row["category"], row["step"],
                                      row["stage"], f"{row['length']:.1f}", row["root"], row["leaves"]]) + "\n")
+    if over:
+        for line in over:
+            print(f"buffer_classes: over the limit: {line}", file=sys.stderr)
+        sys.exit(1)
+
+
+def check_limits(limits, rows):
+    counts = collections.Counter(row["category"] for row in rows)
+    counts["repeaters"] = sum(1 for row in rows if row["category"] in REPEATER_CLASSES and row["step"] != "port buffers")
+    over = []
+    for limit in limits:
+        name, _, most = limit.strip().rpartition("=")
+        if name not in CLASSES and name != "repeaters":
+            fail(f"no class {name!r} to limit")
+        if not most.isdigit():
+            fail(f"limit of {name!r} is not a count: {most!r}")
+        verdict = "over" if counts[name] > int(most) else "within"
+        print(f"{name}: {counts[name]} buffers, limit {most}, {verdict}")
+        if counts[name] > int(most):
+            over.append(f"{name}: {counts[name]} buffers, limit {most}")
+    return over
 
 
 def count(value):

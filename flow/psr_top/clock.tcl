@@ -4,10 +4,12 @@
 source flow/lib/util.tcl
 source flow/lib/load.tcl
 source flow/psr_top/clock_report.tcl
+source flow/psr_top/port_hold.tcl
 
 read_db $build/2_place.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
@@ -257,13 +259,23 @@ dict for {column chain} $chains {
 report_insertion $build/reports/3_1_tree_clock.rpt
 save_stage 3_1_tree
 
+# Port hold padding
+# Setup repair pads every hold miss that it meets with small buffers, so the
+# port paths get their delay cells first, on placement estimates. The global
+# routing stage takes them larger where routes call for it.
+set fast [lindex $corners end]
+unset_dont_use $delay_cells
+set padded [pad_port_hold $fast $port_hold_margin $delay_cells $delay_cell_ps]
+estimate_parasitics -placement
+grow_port_hold $fast $port_hold_margin $delay_cells $padded $port_buffer_wire
+set_dont_use $dont_use
+puts "port hold padding: [llength $padded] ports"
+
 # Slew and load, the enables of the copied clock gates included, then setup
-# at SS. Hold is left to the routing stages. On placement estimates the port
-# registers miss hold by up to 66 ps, and padding them here left them about
-# 30 ps over the margin once routed.
+# at SS. Other hold misses are left to the routing stages.
 repair_design
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -sequence {size swap vt_swap}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ source flow/lib/util.tcl
 source flow/lib/load.tcl
 source flow/psr_top/clock_report.tcl
 source flow/psr_top/scan.tcl
+source flow/psr_top/port_hold.tcl
 
 load_stage 3_cts
 set hold_repair_options {}
@@ -17,9 +18,28 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 4_1_global_route
 
+# Port hold padding
+# The delay cells of the clock tree stage are taken larger where the routes
+# call for it, and port paths that miss now get theirs, ahead of setup repair.
+set fast [lindex $corners end]
+unset_dont_use $delay_cells
+global_route -start_incremental
+set padded [pad_port_hold $fast $port_hold_margin $delay_cells $delay_cell_ps]
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+grow_port_hold $fast $port_hold_margin $delay_cells [port_hold_cells] $port_buffer_wire
+global_route -end_incremental
+estimate_parasitics -global_routing
+set_dont_use $dont_use
+puts "port hold padding: [llength $padded] more ports"
+report_stage 4_2_port_hold
+
 # Repair on the routed estimates
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+
+# Hold repair of the rest
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 scan_repair_enable_tree scan_en $scan_enable_slew_margin
 detailed_placement

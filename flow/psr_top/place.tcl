@@ -7,6 +7,7 @@ source flow/psr_top/scan.tcl
 read_db $build/1_floorplan.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
 set_dont_use $dont_use
 flow_hook place
 flow_hook top_repair
@@ -40,14 +41,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         $net setDoNotTouch 1
     }
 }
-repair_design
+repair_design -max_wire_length $repeater_spacing
 scan_repair_enable_tree scan_en $scan_enable_slew_margin
 estimate_parasitics -placement
 report_stage 2_3_repair_design
 save_stage 2_3_repair_design
 
 # Setup repair
-repair_timing -setup
+repair_timing -setup -sequence {size swap vt_swap}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

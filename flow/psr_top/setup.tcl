@@ -71,6 +71,14 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.70
 
+# Repeaters
+# Estimates before routing take the spine's wires, M4 along it and M5 across,
+# in place of the kit's mean of all layers, which has 1.6 times M4's
+# resistance. No wire runs longer than the slew-limited length of a BUFx2 on
+# M4.
+set signal_wire_layers {M4 M5}
+set repeater_spacing 150
+
 # Scan
 # A synchronizer's first stage must not end a chain, where the scan output
 # would be read straight off a crossing.
@@ -94,7 +102,6 @@ set bank_chain_limit 16
 set sram_clock_offset 40
 set insertion_limit 595
 set skew_limit 100
-set hold_margin 6
 
 # Routing
 # Global routing leaves a tenth of each layer's tracks to detailed routing,
@@ -104,12 +111,23 @@ set hold_margin 6
 set route_adjustment 0.10
 set route_adjustment_layers {M2-M3 M5-M7}
 # Slack that repair on routed estimates and wires keeps in hand, since
-# sign-off extracts the wires anew. The routed hold repair pads only the ends
-# under its margin, and flat hold across the tiles came out about 1.4 ps under
-# the flow's own figure, so a hold margin of 8 ps keeps 5 ps or more in flat
-# timing.
+# sign-off extracts the wires anew. Hold repair pads only the ends under its
+# margin. Sign-off's worst hold at FF came out 1.4 and 2.5 ps under the flow's
+# own on two layouts of this flow, so a hold margin of 4 ps covers the gap
+# with 1.5 ps to spare, at global routing as after detailed routing.
 set route_setup_margin 10
-set route_hold_margin 8
+set route_hold_margin 4
+set hold_margin $route_hold_margin
+
+# Port hold padding
+# Delay cells from the smallest, with first guesses of their delay at FF in
+# ps, which the padding corrects by timing. A port buffer that drives no more
+# than port_buffer_wire um (the half perimeter of its net) may become a delay cell
+# too.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set delay_cell_ps {10 18 27 34}
+set port_buffer_wire 20
+set port_hold_margin 8
 
 # Fill
 # Fillers only, of both flavors in use: the kit's decap cells have M1 shapes
