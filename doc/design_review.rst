@@ -271,3 +271,67 @@ below. The last column names where the answer stands.
      - Left as it is, because the change keeps every other register value.
        The integration notes say how to tell them apart.
      - integration notes
+
+Release 1.2: the top implemented again
+--------------------------------------
+
+The plan for release 1.2 (the top placed and routed again with one delay
+cell for each port path, repeaters at the slew-limited spacing and spare
+cells, at release 1.1's function) was read before the flow was changed. The
+reading found five faults, each answered in the plan as it was carried out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - where
+   * - P1
+     - The hold need of a port path is mostly derating over the clock's
+       insertion, about 25 ps at FF, with no common path to credit. Moving
+       the port registers' clocks earlier cannot meet it alone, because the
+       port registers are most of the top's registers and the mean arrival
+       moves with them.
+     - must fix
+     - The port registers' clocks are not moved. Each port path is padded
+       with one of the kit's delay cells, sized to its need at FF, and a
+       port buffer on a short net may become a delay cell too. The clock
+       structure of the port registers is release 1.1's.
+     - specification, Buffers added by the layout; buffer classes of the
+       release run (run record: Release 1.2)
+   * - P2
+     - A fixed hold bar of +6.5 ps at sign-off would force padding beyond
+       the need.
+     - must fix
+     - The bar is no hold violation at sign-off. The flow's hold repair
+       keeps 4 ps, from the measured gap between its own worst hold at FF
+       and sign-off's on two layouts (1.4 and 2.5 ps).
+     - specification, Buffers added by the layout; ``signoff/psr_top.toml``
+       goals
+   * - P3
+     - The flat setup worst lies inside the tile, which does not change, so
+       a setup target on flat timing cannot be met by the top's work.
+     - must fix
+     - The setup target of +25 ps applies to the top's own paths and the
+       paths across the tile boundary. The flat worst may stay on the
+       tile's own path.
+     - flat timing of the release run
+   * - P4
+     - A spare flop needs a clock, or sign-off's ``constrained`` check fails,
+       and a place in the chain rule, or the chain check fails or passes
+       for the wrong reason.
+     - must fix
+     - Spare flops join ``clk`` before the clock tree stage, which hangs them
+       on a leaf. Whether they sit on a chain is stated in the
+       specification (Spare cells), and the chain check follows that rule.
+     - specification, Spare cells; ``make scan-shift``
+   * - P5
+     - Releases 1.0 and 1.1 fail the lock check at their own commits once the
+       lock holds release 1.1's bench.
+     - note
+     - They stay buildable from their own commits, and the README says how
+       and that their lock check now fails there.
+     - README, Releases 1.0 and 1.1

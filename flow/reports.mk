@@ -17,6 +17,9 @@ REPORT_TOP_SIGNOFF ?= $(REPORT_SIGNOFF)/$(TOP)
 # A test can tighten the limits: REPORT_SLACK_MARGIN, CLOCK_INSERTION_LIMIT and
 # CLOCK_SKEW_LIMIT in ps, and the options of check_targets.py in TARGET_OPTIONS.
 TARGET_OPTIONS ?=
+# Least stall slack into any tile, in ps (specification, Flow control and the stall)
+STALL_SETUP_TARGET ?= 250
+STALL_HOLD_TARGET ?= 100
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
 ifeq ($(REPORT_LAYOUT),placed)
@@ -67,9 +70,14 @@ define session_summary
 	done; exit $$failed
 endef
 
-.PHONY: reports flat-timing stall-report clock-report check-targets
+.PHONY: reports flat-timing stall-report clock-report check-targets check-buffers
 
-reports: flat-timing stall-report clock-report check-targets
+reports: flat-timing stall-report clock-report check-targets $(if $(filter final,$(REPORT_LAYOUT)),check-buffers)
+
+# Buffer classes of the final top against their limits, in a table beside the reports
+check-buffers:
+	@mkdir -p $(REPORTS)
+	$(MAKE) --no-print-directory top-buffer-classes BUFFER_TABLE=$(REPORTS)/psr_top_buffers.rst
 
 # Netlists and estimated parasitics of the placed levels
 $(REPORTS)/estimate/%.v $(REPORTS)/estimate/%.spef: FORCE
@@ -101,6 +109,7 @@ REPORT_COMMAND = make $(strip $(MAKECMDGOALS) $(MAKEOVERRIDES))
 stall-report: $(REPORT_LOGS)/flat_func_SS.status $(REPORT_LOGS)/flat_func_FF.status
 	python3 scripts/stall_report.py --setup $(REPORTS)/flat/func_SS.stall.tsv \
 		--hold $(REPORTS)/flat/func_FF.stall.tsv --margin $(or $(REPORT_SLACK_MARGIN),0) \
+		--setup-target $(STALL_SETUP_TARGET) --hold-target $(STALL_HOLD_TARGET) \
 		--command "$(REPORT_COMMAND)" --out $(REPORTS)/stall_report.rst
 
 # Insertion delay and skew at every flop and bank clock pin

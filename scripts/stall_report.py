@@ -51,8 +51,12 @@ def main():
     parser.add_argument("--out", required=True, help="report to write (.rst)")
     parser.add_argument("--command", required=True, help="make command that runs the report")
     parser.add_argument("--margin", type=float, default=0.0, help="least slack that passes, in ps")
+    parser.add_argument("--setup-target", type=float, default=None, help="least setup slack that passes, in ps")
+    parser.add_argument("--hold-target", type=float, default=None, help="least hold slack that passes, in ps")
     args = parser.parse_args()
 
+    least = {"setup": args.margin if args.setup_target is None else max(args.margin, args.setup_target),
+             "hold": args.margin if args.hold_target is None else max(args.margin, args.hold_target)}
     faults = []
     try:
         setup_banner, setup = read_rows(args.setup)
@@ -84,7 +88,7 @@ def main():
         for side, row in (("setup", late), ("hold", early)):
             if register_of(row["startpoint"]) not in row["registers"].split(","):
                 faults.append(f"{tile}: the {side} path starts at {row['startpoint']}, not at a stall register")
-            if row["slack"] < args.margin:
+            if row["slack"] < least[side]:
                 faults.append(f"{tile}: {side} slack {row['slack']:.1f} ps, {row['startpoint']} to {row['endpoint']}")
         rows.append([literal(tile), literal(register_of(late["startpoint"])),
                      f"{late['slack']:+.1f}", literal(late["endpoint"].removeprefix(tile + "/")),
@@ -120,7 +124,8 @@ def main():
     lines += ["Worst over every tile:", ""]
     lines += table(["check", "corner", "slack ps", "tile", "stall register", "endpoint"], worst_rows)
     verdict = "FAILED" if faults else "passed"
-    lines.append(f"Least slack that passes: {args.margin:.1f} ps. Verdict: {verdict}.")
+    lines.append(f"Least slack that passes: {least['setup']:.1f} ps setup, {least['hold']:.1f} ps hold. "
+                 f"Verdict: {verdict}.")
     lines.append("")
     lines += [f"* FAIL: {fault}" for fault in faults]
 
