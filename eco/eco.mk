@@ -140,7 +140,8 @@ eco-scan-shift: $(ECO_BUILD)/final/$(TOP).def $(SCAN_TILE_NETLIST)
 	@echo "scan-shift $(TOP) with the ECO: $(ECO_BUILD)/final/$(TOP).v with $(SCAN_TILE_NETLIST)"
 	@SIM_RUN="$(SIM_RUN)" scripts/scan_shift/run.sh $(DFT_BUILD)/scan_shift/$(TOP)_$(ECO) $(DFT_SEED) \
 		--top $(TOP) --netlist $(ECO_BUILD)/final/$(TOP).v --netlist $(SCAN_TILE_NETLIST) \
-		--model tb/models/fakeregfile_128x64.sv --design $(ECO_BUILD)/design.json $(call scan_options,$(TOP))
+		--model tb/models/fakeregfile_128x64.sv --design $(ECO_BUILD)/design.json --spare '$(TOP_SPARE_PREFIX)*' \
+		$(call scan_options,$(TOP))
 
 eco-xcheck: $(ECO_SRC)/applied
 	@echo "xcheck $(TOP): patched RTL of $(ECO_SRC)"

@@ -10,6 +10,9 @@ DFT_SEED ?= 1
 # Cell functions for the netlist models
 DFT_LIBERTY := $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_*.lib*))
 
+# Spare flops of the top, which stay off the chains
+TOP_SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/$(TOP)/setup.tcl)
+
 # Stitched netlists: a level's final netlist once it exists, else one written from its placement
 SCAN_TILE_NETLIST ?= $(or $(wildcard $(TILE_BUILD)/final/$(TILE).v),$(DFT_BUILD)/netlist/$(TILE).v)
 SCAN_TOP_NETLIST ?= $(or $(wildcard $(TOP_BUILD)/final/$(TOP).v),$(DFT_BUILD)/netlist/$(TOP).v)
@@ -37,7 +40,8 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
 	@echo "scan-shift $(TOP): $(SCAN_TOP_NETLIST) with $(SCAN_TILE_NETLIST)"
 	@SIM_RUN="$(SIM_RUN)" scripts/scan_shift/run.sh $(DFT_BUILD)/scan_shift/$(TOP) $(DFT_SEED) \
 		--top $(TOP) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) \
-		--model tb/models/fakeregfile_128x64.sv --design design.json $(call scan_options,$(TOP))
+		--model tb/models/fakeregfile_128x64.sv --design design.json --spare '$(TOP_SPARE_PREFIX)*' \
+		$(call scan_options,$(TOP))
 
 # The top's RTL from design.json, with the cell and macro models of tb/models
 xcheck:

@@ -57,7 +57,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
 top-place: $(TOP_BUILD)/2_place.odb
 
 $(TOP_STAMPS)/place: $(TOP_BUILD)/1_floorplan.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) \
-		flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl $(wildcard $(FLOW_HOOKS)/place.tcl) \
+		flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl flow/$(TOP)/spares.tcl $(wildcard $(FLOW_HOOKS)/place.tcl) \
 		$(wildcard $(FLOW_HOOKS)/top_repair.tcl) FORCE
 	$(content_stamp)
 

@@ -415,6 +415,14 @@ def check_scan(check, design, settings, pass_through=None, plain_allowed=None, s
         check.fail(fault)
     macros = {name for name, (master, _, _) in cells.items() if master in pass_through}
     on_chain = {segment for chain in chains for segment in chain["segments"]}
+
+    # Spare flops stay off the chains, so that an ECO which takes one into use
+    # changes no chain that the test patterns were written for.
+    prefix = settings.get("spare_prefix")
+    spares = {name for name in flops if prefix and name.startswith(prefix)}
+    for name in sorted(spares & on_chain)[:FAULTS_SHOWN]:
+        check.fail(f"spare flop {name} is on a chain")
+    flops -= spares
     missing = sorted(flops - on_chain)
     if missing:
         check.fail(f"{len(missing)} of {len(flops)} scan flops are on no chain, such as {missing[0]}")
@@ -473,6 +481,8 @@ def check_scan(check, design, settings, pass_through=None, plain_allowed=None, s
         return
     check.figure = (f"{len(chains)} chains hold {flop_count} top flops and "
                     f"{len(macro_segments & on_chain)} of {len(macro_segments)} tile chains")
+    if spares:
+        check.figure += f", {len(spares - on_chain)} of {len(spares)} spare flops off them"
     if segment_length is None:
         check.fail("the tile's chain lengths are unknown, since no placed tile DEF with whole chains was read")
         return

@@ -28,6 +28,9 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 estimate_parasitics -placement
 save_stage 2_2_scan
 
+# Spare cells, after the stitch so that no chain takes their flops
+source flow/psr_top/spares.tcl
+
 # Port buffers, then slew, capacitance and fanout, and the scan enable's tree
 buffer_ports
 

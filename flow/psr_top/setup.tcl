@@ -78,6 +78,17 @@ set scan_band 4.32
 set scan_ends_apart {*_sync.stage1_q*}
 set scan_enable_slew_margin 20
 
+# Spare cells
+# Each cluster holds one cell of every kind and its own two ties, named
+# spare_<cluster>_<kind>. The kit has no MUX2, so an AO22 stands in, with the
+# cluster's inverter on the select. Inputs of the kinds in spare_tied_high go
+# to the tie-high cell and all others to the tie-low cell, which splits the
+# 23 inputs 10 to 13 and leaves a one and a zero wired in every cluster.
+set spare_prefix spare_
+set spare_mix {flop SDFHx1_ASAP7_75t_R inv INVx2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R mux2 AO22x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R}
+set spare_ties {tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R}
+set spare_tied_high {nand2 mux2 aoi22}
+
 # Clock tree
 # The trunk and the taps are built by hand in LVT. Below the taps the tree
 # builder balances the top's registers against the tiles' clock pins, whose

@@ -2,6 +2,7 @@
 """Trace the scan chains of a stitched netlist and write the files of its shift simulation."""
 
 import argparse
+import fnmatch
 import gzip
 import json
 import re
@@ -487,9 +488,10 @@ class Chain:
 class Design:
     """One level with its submodules, traced from the module's own ports."""
 
-    def __init__(self, modules, cells):
+    def __init__(self, modules, cells, spares=()):
         self.modules = modules
         self.cells = cells
+        self.spares = spares
         self.traced = {}
         self.drivers = {}
 
@@ -649,15 +651,40 @@ class Design:
         chain.segments.reverse()
         return chain
 
+    def is_spare(self, instance):
+        return any(fnmatch.fnmatchcase(instance.name, pattern) for pattern in self.spares)
+
+    def tied_low(self, name, instance, pin):
+        """Whether a pin's net is a constant 0, from a tie cell or an assign."""
+        try:
+            driver = self.driver_table(name).get(self.connection(instance, pin))
+        except NetlistError:
+            return False
+        if driver is None:
+            return False
+        if driver[0] == "assign":
+            return driver[1] == "1'b0"
+        if driver[0] != "instance":
+            return False
+        cell = self.cells.get(driver[1].cell)
+        return cell is not None and cell.outputs.get(driver[2]) == ("const", 0)
+
     def scan_flop_count(self, name):
+        """Scan flops that belong on a chain, spares left out."""
         module = self.modules[name]
         count = 0
         for instance in module.instances:
             if instance.cell in self.modules:
                 count += self.scan_flop_count(instance.cell)
             elif self.cells.get(instance.cell) and self.cells[instance.cell].kind == "scan_flop":
-                count += 1
+                count += not self.is_spare(instance)
         return count
+
+    def spare_flops(self, name):
+        module = self.modules[name]
+        return [instance.name for instance in module.instances
+                if self.cells.get(instance.cell) and self.cells[instance.cell].kind == "scan_flop"
+                and self.is_spare(instance)]
 
     def check_cover(self, name):
         """Every scan flop and every submodule chain on exactly one chain of module name."""
@@ -677,8 +704,16 @@ class Design:
                         faults.append(f"{key} is on chains {used.get(key, [])}")
                 faults += [f"{instance.name}: {fault}" for fault in self.check_cover(instance.cell)]
             elif self.cells.get(instance.cell) and self.cells[instance.cell].kind == "scan_flop":
-                if len(used.get(instance.name, [])) != 1:
-                    faults.append(f"scan flop {instance.name} is on chains {used.get(instance.name, [])}")
+                chains = used.get(instance.name, [])
+                # A spare flop stays off the chains with its scan enable held
+                # low, so that an ECO which takes it into use changes no chain.
+                if self.is_spare(instance):
+                    if chains:
+                        faults.append(f"spare flop {instance.name} is on chains {chains}")
+                    elif not self.tied_low(name, instance, "SE"):
+                        faults.append(f"spare flop {instance.name} has its SE not tied low")
+                elif len(chains) != 1:
+                    faults.append(f"scan flop {instance.name} is on chains {chains}")
         return faults
 
     def other_registers(self, name, prefix=""):
@@ -852,8 +887,10 @@ def write_bench_files(out, module, chains, clocks, constants, resets, time_unit_
     (out / "scan_dut.svh").write_text("\n".join(instance) + "\n")
 
 
-def chain_report(chains, top, other):
+def chain_report(chains, top, other, spares=()):
     lines = [f"{top}: {len(chains)} chains, {sum(chain.length for chain in chains.values())} scan flops"]
+    if spares:
+        lines[0] += f", {len(spares)} spare flops off the chains"
     lines.append("chain  clock  flops  own flops  inner chains  inverting flops  inverters  polarity")
     for index in sorted(chains):
         chain = chains[index]
@@ -878,6 +915,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints of mode shift")
     parser.add_argument("--design", required=True, help="design description with the resets")
     parser.add_argument("--bench", required=True, help="testbench")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="name pattern of spare flops, which must be on no chain")
     parser.add_argument("--time-unit-ns", type=float, default=0.001,
                         help="time unit of the constraints in ns (ps for the kit)")
     parser.add_argument("--out", required=True, type=Path)
@@ -915,10 +954,13 @@ def main():
             cells[name] = Cell(name, [], {}, "physical")
             groups[name] = Group("cell", [name])
 
-        design = Design(expected, cells)
+        design = Design(expected, cells, arguments.spare)
         chains = design.chains(arguments.top)
         other = design.other_registers(arguments.top)
-        report = chain_report(chains, arguments.top, other)
+        spares = design.spare_flops(arguments.top)
+        if arguments.spare and not spares:
+            raise NetlistError(f"no spare flop named {' or '.join(arguments.spare)} in {arguments.top}")
+        report = chain_report(chains, arguments.top, other, spares)
         faults = design.check_cover(arguments.top)
         total = design.scan_flop_count(arguments.top)
         on_chains = sum(chain.length for chain in chains.values())
