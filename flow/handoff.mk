@@ -68,16 +68,24 @@ $(HANDOFF)/$(TOP)/$(TOP).bumps.tsv: $(TOP_BUILD)/final/bumps.tsv $(HANDOFF_COMMI
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# Spare cells of the top, checked against its placement and listed
+$(HANDOFF)/$(TOP)/$(TOP).spares.tsv: $(TOP_BUILD)/final/$(TOP).def $(TOP_BUILD)/2_place.def scripts/spare_cells.py \
+		$(HANDOFF_COMMIT)
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_cells.py --def $(TOP_BUILD)/final/$(TOP).def --placed $(TOP_BUILD)/2_place.def \
+		--setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef -o $@
+
 # Every view, checked and listed with its checksum
 HANDOFF_FILES := $(foreach level,$(TILE) $(TOP),$(addprefix $(HANDOFF)/$(level)/$(level), \
 	.gds .lef .v .lvs.v _SS.spef _FF.spef _SS.lib _FF.lib .func.sdc .shift.sdc)) \
-	$(HANDOFF)/$(TOP)/$(TOP).bumps.tsv
+	$(HANDOFF)/$(TOP)/$(TOP).bumps.tsv $(HANDOFF)/$(TOP)/$(TOP).spares.tsv
 
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
 	python3 flow/handoff/manifest.py --root $(HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
-		--level $(TILE) --level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv -o $@
+		--level $(TILE) --level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv \
+		--extra $(TOP)/$(TOP).spares.tsv -o $@
 
 # Port arcs of one tile in the top, from its hand-off Liberty and from flat
 # timing of the hand-off netlists and parasitics, for the run record

@@ -81,6 +81,12 @@ top-check-floorplan: $(TOP_BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/2_place.def --setup flow/$(TOP)/setup.tcl \
 		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def
 
+# Spare cells of the final top, each of the placed top's still there
+.PHONY: top-check-spares
+top-check-spares: $(TOP_BUILD)/final/$(TOP).def
+	python3 scripts/spare_cells.py --def $(TOP_BUILD)/final/$(TOP).def --placed $(TOP_BUILD)/2_place.def \
+		--setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef
+
 # Clock tree, SRAM clocks and repair at both corners
 .PHONY: top-cts
 top-cts: $(TOP_BUILD)/3_cts.odb

@@ -47,6 +47,7 @@ step "flat timing, stall and clock reports" make -k reports REPORT_LAYOUT=final
 step "scan shift" make scan-shift
 step "four-state reset check" make xcheck
 step "floorplan checks" make tile-check-floorplan top-check-floorplan
+step "spare cells" make top-check-spares
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
