@@ -43,6 +43,18 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
 		--model tb/models/fakeregfile_128x64.sv --design design.json --spare '$(TOP_SPARE_PREFIX)*' \
 		$(call scan_options,$(TOP))
 
+# The spare cell checks on spoiled copies of the final top
+.PHONY: spare-test
+spare-test: $(TOP_BUILD)/final/$(TOP).def
+	@SPARE_DEF=$(TOP_BUILD)/final/$(TOP).def SPARE_NETLIST=$(TOP_BUILD)/final/$(TOP).v \
+	FLOORPLAN_OPTIONS="--setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef \
+		--tile-def $(TILE_BUILD)/2_place.def" \
+	SPARE_OPTIONS="--placed $(TOP_BUILD)/2_place.def --setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef" \
+	SCAN_OPTIONS="--top $(TOP) --netlist $(SCAN_TILE_NETLIST) --model tb/models/fakeregfile_128x64.sv \
+		--design design.json --spare $(TOP_SPARE_PREFIX)* --bench scripts/scan_shift/scan_shift_tb.sv \
+		$(call scan_options,$(TOP))" \
+	tests/spares/run.sh $(DFT_BUILD)/spare_test
+
 # The top's RTL from design.json, with the cell and macro models of tb/models
 xcheck:
 	@echo "xcheck $(TOP): RTL"
