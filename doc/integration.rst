@@ -220,7 +220,8 @@ chains                                clock flops  tile chains top flops output
 ===================================== ===== ====== =========== ========= ========
 
 The column "output" says whether a pattern leaves the chain as it went in or
-inverted. The four flops of the two reset synchronizers are on no chain. A
+inverted. The four flops of the two reset synchronizers and the 14 spare
+flops (see Spare cells) are on no chain. A
 load of the longest chain takes 3,483 shifts, 34.8 us at 100 MHz. The
 figures come from the scan shift simulation through every chain (``make
 scan-shift-top`` on the final netlists, at commit 24622eb), which passed.
@@ -233,21 +234,22 @@ views of ``psr_tile`` and ``psr_top`` under ``build/handoff``, with
 ``MANIFEST.tsv`` listing every file and its checksum. For each level
 (``LEVEL`` below) it writes:
 
-===================== =======================================================
-file                  contents
-===================== =======================================================
-``LEVEL.gds``         layout, the top's merged with its tiles and banks
-``LEVEL.lef``         abstract: outline, pins and obstructions
-``LEVEL.v``           final netlist
-``LEVEL.lvs.v``       final netlist with power pins and physical cells
-``LEVEL_SS.spef``     extracted parasitics at SS
-``LEVEL_FF.spef``     extracted parasitics at FF
-``LEVEL_SS.lib``      interface timing at SS, with the clock pin
-``LEVEL_FF.lib``      interface timing at FF, with the clock pin
-``LEVEL.func.sdc``    constraints of mode ``func``
-``LEVEL.shift.sdc``   constraints of mode ``shift``
-``psr_top.bumps.tsv`` bump centres of the top (see Power and bumps)
-===================== =======================================================
+====================== =======================================================
+file                   contents
+====================== =======================================================
+``LEVEL.gds``          layout, the top's merged with its tiles and banks
+``LEVEL.lef``          abstract: outline, pins and obstructions
+``LEVEL.v``            final netlist
+``LEVEL.lvs.v``        final netlist with power pins and physical cells
+``LEVEL_SS.spef``      extracted parasitics at SS
+``LEVEL_FF.spef``      extracted parasitics at FF
+``LEVEL_SS.lib``       interface timing at SS, with the clock pin
+``LEVEL_FF.lib``       interface timing at FF, with the clock pin
+``LEVEL.func.sdc``     constraints of mode ``func``
+``LEVEL.shift.sdc``    constraints of mode ``shift``
+``psr_top.bumps.tsv``  bump centres of the top (see Power and bumps)
+``psr_top.spares.tsv`` spare cells of the top (see Spare cells)
+====================== =======================================================
 
 ``MANIFEST.tsv`` gives each file's size, SHA-256 and the commit it was
 built from, marked ``-dirty`` when the checkout had uncommitted changes. The
@@ -275,6 +277,29 @@ about 3 ps of hold margin there when timing with the view. The SDC files
 stand alone. Their ``-reference_pin`` names one register of the routed
 clock tree, and their first comment lines name the source file and that
 register.
+
+Spare cells
+-----------
+
+The top holds 14 clusters of spare cells for changes in metal alone, each
+with a scan flop, an inverter, a buffer, a NAND2, a NOR2, an XOR2, an AO22
+(the kit has no MUX2), an AOI22 and an OAI22, and its own tie-low and
+tie-high cells. The specification gives their number, mix and places (Spare
+cells). ``psr_top.spares.tsv`` lists every one of the 154 cells with its
+cell and the lower left corner of its place in um from the die's lower left
+corner, with its orientation, for example::
+
+    spare_local_0_nand2	NAND2x1_ASAP7_75t_R	18.036	113.670	FS
+
+Every input of a spare is on its cluster's tie-low or tie-high net
+(``spare_<cluster>_low`` or ``_high``), and every output is open. To use a
+spare, take its inputs off the tie net and onto the signals, and join its
+output, in metal. Each spare flop is clocked from a leaf of the ``clk`` tree
+near it and sits on no scan chain, with D, SI and SE tied low. A flop taken
+into use stays off the chains unless the change also stitches it into one,
+and then the chain lengths in the Scan table change. ``make handoff`` checks
+that every spare of the placed top is still in the final layout before it
+writes the list.
 
 Release 1.1
 -----------

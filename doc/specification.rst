@@ -445,6 +445,8 @@ is stitched into chain 6 just ahead of its nearest ``clk`` register, so that
 chain holds 3,126 flops instead of 3,125 and its scan output is no longer
 inverted.
 
+The top's 14 spare flops are scan flops on no chain (see Spare cells).
+
 Sizes
 -----
 
@@ -561,6 +563,86 @@ the registers' mean less 40 ps. Because the chain grows by whole buffers, the
 banks of release 1.0 lead the mean arrival at every flop by 37 to 58 ps at
 the fast corner, and by 42 to 94 ps at the slow one, which the write paths
 also cover (report "Clock insertion and skew").
+
+Spare cells
+-----------
+
+The top carries spare cells, so that a later change can be made in metal
+alone. They sit in small clusters beside the logic that such a change is
+most likely to touch: the merge control, the registers and counters, and
+the port registers.
+
+We size them at 1 to 2% of the top's synthesized cells. Of 9,415 cells that
+is 94 to 188, or 11 to 20 clusters of nine. The places below give 14
+clusters, so the top has 126 spare cells (1.34%) and 28 ties. The merge
+control (388 cells over about 56 um of the spine) takes two clusters, one at
+the mean of each half west and east of its own mean. The registers
+(``u_regs``) and the counters (``u_counters``) take one each. Each tile
+column takes one at the mean of its local port register (``p0_data``, 128
+bits), and the west and east port registers take one each at their own
+means. Every place is found by query on the placed cells, after the first
+global placement and the scan stitch.
+
+Every cluster holds one cell of each kind below and its own tie-low and
+tie-high cells. The kit has no MUX2, so an AO22 stands in for it, with the
+cluster's inverter on the select.
+
+======== ======================== ======================================
+kind     cell                     inputs
+======== ======================== ======================================
+flop     ``SDFHx1_ASAP7_75t_R``   D, SI and SE low, CLK on a clock leaf
+inv      ``INVx2_ASAP7_75t_R``    low
+buf      ``BUFx2_ASAP7_75t_R``    low
+nand2    ``NAND2x1_ASAP7_75t_R``  high
+nor2     ``NOR2x1_ASAP7_75t_R``   low
+xor2     ``XOR2x1_ASAP7_75t_R``   low
+mux2     ``AO22x1_ASAP7_75t_R``   high
+aoi22    ``AOI22x1_ASAP7_75t_R``  high
+oai22    ``OAI22x1_ASAP7_75t_R``  low
+======== ======================== ======================================
+
+The split puts 13 inputs on the tie-low cell and 10 on the tie-high cell,
+and leaves both levels wired in every cluster for the change to use. Every
+output is left open. A cluster stands in one row, 5.02 um long with its
+ties, and is named ``spare_<cluster>_<kind>`` (for example
+``spare_local_3_nand2``, beside ``spare_local_3_tielo`` and
+``spare_local_3_tiehi``).
+
+============ =================================== =========== ===========
+cluster      placed at the mean of               x (um)      y (um)
+============ =================================== =========== ===========
+merge_west   ``u_merge_ctrl``, west half         163.9       132.6
+merge_east   ``u_merge_ctrl``, east half         177.6       129.0
+regs         ``u_regs``                          174.8       151.1
+counters     ``u_counters``                      182.8       149.6
+local_0 to 7 ``p0_data`` of tile column 0 to 7   18.4 to     111.4 to
+                                                 334.9       116.6
+west_port    ``west_data_q``                     70.9        132.1
+east_port    ``east_data``                       344.5       131.9
+============ =================================== =========== ===========
+
+The places are those of the placement report (``2_2_spares.rpt``) in the run
+record "Spare cells in the top". Legalization moves each cell a little, and
+the hand-off list gives every cell's final place (integration notes, Spare
+cells).
+
+The spare flops are on no scan chain. Their D, SI and SE are tied low, so
+each holds a constant and test loses nothing. A change that takes one into
+use rewires it in metal, and were it on a chain, that change would also
+move the chain. Off the chains, the chains and their lengths stay as the
+test patterns were written, and a change that wants its new flop scanned
+stitches it in, as release 1.1 did with ``p1_order``. The floorplan check
+and the scan shift simulation fail on a spare flop found on a chain, or
+with its SE not tied low.
+
+Each spare flop is joined to ``clk`` before the clock tree stage, which hangs
+it on the tap of its region like any other top register, so it gets a leaf
+of the tree and is counted in the clock reports. In the six outer regions,
+where no other ungated top register stands, that leaf drives the spare flop
+alone. The logic cells and the ties are held (dont_touch) against repair.
+The flops are not, because the tree builder refuses to connect a held flop.
+No repair changes them anyway, since scan flops are on the don't-use list
+and a spare flop starts and ends no timed path.
 
 Timing budgets
 --------------
