@@ -6,8 +6,7 @@ stitch (specification, Spare cells). This record compares the top built with
 them against the same flow without them, both from the tile views in
 ``build/psr_tile`` and with the other stages unchanged. Both runs were made
 with ``make top-final``, the first on commit 5ac9324 and the second on the
-working tree that became commit 780f0a0 (its tie nets then renamed, which
-changed no figure below).
+flow of commit 780f0a0.
 
 The placement report lists the clusters where the query put them::
 
@@ -60,6 +59,11 @@ Checks on the top with spares, all passing:
   equiv,constrained,structure,placement,electrical``: all five PASS (equiv
   6 of 6, constrained 19 of 19, structure 7 of 7, placement 4 of 4,
   electrical 13 of 13), the same as without the spares.
+* ``signoff run signoff/psr_top.toml --only slack,lvs,power``: all three
+  PASS. Setup +56.9 ps at SS (``loc_tag[5]`` to ``p0_order``), hold +7.2 ps
+  at FF (``p0_data[56]`` to the SI of ``west_data_q[13]``), power 188.75 mW,
+  and LVS 7 of 7, which traces metal and vias only. These were not run on
+  the top without spares, so they have no figure to compare with here.
 * ``make scan-shift``: SCAN SHIFT PASS for the tile and for the top's 16
   chains (48,418 flops), with the note ``14 spare flops off the chains``.
 * ``make top-check-floorplan``: passed, ``14 of 14 spare flops off them``.
@@ -74,6 +78,7 @@ had the tie's own name, which the netlist reader refuses
 was already created``). The nets are now named ``spare_<cluster>_low`` and
 ``_high``.
 
-Not run: the sign-off's DRC, and a whole ``make signoff``, so the tile, the
+Not run: the sign-off's DRC and its other checks (clocks, routing, grid,
+ir, crossings among them), and a whole ``make signoff``, so the tile, the
 flat reports and the release 1.1 ECO (which starts from this routed top and
 now carries its spares) were not rebuilt or checked with the spares in.

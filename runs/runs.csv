@@ -12,4 +12,4 @@ eco_committed,psr_tile and psr_top,ECO stage on the signed-off layouts (nothing 
 top_buffer_causes,psr_top,final layout (flow extraction; sign-off slack/electrical/clocks only),44.2,0,8.1 (FF),0,0 (router),65035.8,psr_top_buffers.rst
 release_5fd8109,psr_tile and psr_top,"make signoff, signoff run --release and make handoff from a clean checkout (PASS)",32.7 (top),0,5.4 (tile FF),0,0,--,release_1_0.rst
 release_b328e4c,"psr_tile, psr_top and the ECO psr_top_order_rows","make signoff (release 1.0 and the ECO), signoff run --release on all three and make handoff from a clean checkout (PASS)",32.65 (ECO top),0,5.4 (tile FF; ECO top +6.5),0,0,--,release_1_1.rst
-top_spares,psr_top,final layout (flow extraction; sign-off equiv/constrained/structure/placement/electrical only),58.9,0,8.0 (FF),3 tracks at global route (as without spares),0 (router),65053.5,psr_top_spares.rst
+top_spares,psr_top,"final layout (flow extraction; sign-off equiv, constrained, structure, placement, electrical, slack, lvs, power only: PASS)",58.9,0,8.0 (FF),3 tracks at global route (as without spares),0 (router),65053.5,psr_top_spares.rst
