@@ -57,7 +57,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
 top-place: $(TOP_BUILD)/2_place.odb
 
 $(TOP_STAMPS)/place: $(TOP_BUILD)/1_floorplan.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) \
-		flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl $(wildcard $(FLOW_HOOKS)/place.tcl) \
+		flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl flow/$(TOP)/spares.tcl $(wildcard $(FLOW_HOOKS)/place.tcl) \
 		$(wildcard $(FLOW_HOOKS)/top_repair.tcl) FORCE
 	$(content_stamp)
 
@@ -80,6 +80,12 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.odb scripts/draw_layout.tcl
 top-check-floorplan: $(TOP_BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/2_place.def --setup flow/$(TOP)/setup.tcl \
 		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def
+
+# Spare cells of the final top, each of the placed top's still there
+.PHONY: top-check-spares
+top-check-spares: $(TOP_BUILD)/final/$(TOP).def
+	python3 scripts/spare_cells.py --def $(TOP_BUILD)/final/$(TOP).def --placed $(TOP_BUILD)/2_place.def \
+		--setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef
 
 # Clock tree, SRAM clocks and repair at both corners
 .PHONY: top-cts
