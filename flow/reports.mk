@@ -74,6 +74,17 @@ endef
 
 reports: flat-timing stall-report clock-report check-targets $(if $(filter final,$(REPORT_LAYOUT)),check-buffers)
 
+# Hold need of one west and one local bit at FF, with and without the
+# derates, on the flow's extraction of a routed top (HOLD_NEED_DB)
+HOLD_NEED_DB ?= $(TOP_BUILD)/6_final.odb
+HOLD_NEED_PORTS ?= west_data[5] loc_data[5]
+.PHONY: hold-need
+hold-need: $(TOP_BANK_FF)
+	@mkdir -p $(REPORTS)
+	$(call top_env,SS FF) HOLD_DB=$(HOLD_NEED_DB) HOLD_PORTS="$(HOLD_NEED_PORTS)" HOLD_OUT=$(REPORTS)/hold_need.txt \
+		$(REPORT_RUN) scripts/hold_need.tcl > $(REPORTS)/hold_need.log 2>&1 || { tail -20 $(REPORTS)/hold_need.log; exit 1; }
+	@cat $(REPORTS)/hold_need.txt
+
 # Buffer classes of the final top against their limits, in a table beside the reports
 check-buffers:
 	@mkdir -p $(REPORTS)

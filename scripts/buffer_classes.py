@@ -15,13 +15,14 @@ SEQUENTIAL_MASTER = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC)")
 CLOCK_PINS = {"CLK", "clk", "hclk", "rclk", "wclk"}
 CLOCK_PORTS = {"clk", "hclk"}
 SCAN_PINS = {"SI", "SE"}
+SPARE_NAME = re.compile(r"^spare_")
 
 # Adding step by name prefix, as the router names what each step inserts
 STEPS = [
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("placement and setup repair", re.compile(r"^(rebuffer|split)\d")),
     ("slew, load and length repair", re.compile(r"^(load_slew|max_length|wire)\d")),
-    ("hold repair", re.compile(r"^(hold|port_hold)\d")),
+    ("hold repair", re.compile(r"^(hold|port_hold|scan_hold)\d")),
     ("clock tree", re.compile(r"^(clkbuf|clk_)")),
 ]
 
@@ -435,8 +436,11 @@ def main():
         name, _, path = item.partition("=")
         stages.append((name, def_components(path)))
 
+    # Spare cells are no part of any net's buffering, and the spare cell
+    # check counts them.
     added = [inst for inst in block.getInsts()
-             if inst.getName() in design.buffers and plain(inst.getName()) not in synthesized]
+             if inst.getName() in design.buffers and plain(inst.getName()) not in synthesized
+             and not SPARE_NAME.match(plain(inst.getName()))]
     if not added:
         fail("no buffer was added after synthesis")
 

@@ -26,9 +26,6 @@ proc load_stage {name} {
     read_sdc $::sdc_func
     set_propagated_clock [all_clocks]
     source $::platform/setRC.tcl
-    if {[info exists ::signal_wire_layers]} {
-        set_wire_rc -signal -layers $::signal_wire_layers
-    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use
 }

@@ -263,13 +263,13 @@ save_stage 3_1_tree
 # Setup repair pads every hold miss that it meets with small buffers, so the
 # port paths get their delay cells first, on placement estimates. The global
 # routing stage takes them larger where routes call for it.
-set fast [lindex $corners end]
 unset_dont_use $delay_cells
-set padded [pad_port_hold $fast $port_hold_margin $delay_cells $delay_cell_ps]
+lassign [pad_port_hold $corners $port_hold_margin $delay_cells $delay_cell_ps $port_buffer_ps $port_buffer_wire] \
+    swapped added
 estimate_parasitics -placement
-grow_port_hold $fast $port_hold_margin $delay_cells $padded $port_buffer_wire
+set padded [grow_port_hold $corners $port_hold_margin $delay_cells $port_buffer_wire]
 set_dont_use $dont_use
-puts "port hold padding: [llength $padded] ports"
+puts "port hold padding: $padded ports, $swapped port buffers made delay cells, $added cells added"
 
 # Slew and load, the enables of the copied clock gates included, then setup
 # at SS. Other hold misses are left to the routing stages.

@@ -21,23 +21,48 @@ report_stage 4_1_global_route
 # Port hold padding
 # The delay cells of the clock tree stage are taken larger where the routes
 # call for it, and port paths that miss now get theirs, ahead of setup repair.
-set fast [lindex $corners end]
 unset_dont_use $delay_cells
 global_route -start_incremental
-set padded [pad_port_hold $fast $port_hold_margin $delay_cells $delay_cell_ps]
+lassign [pad_port_hold $corners $port_hold_margin $delay_cells $delay_cell_ps $port_buffer_ps $port_buffer_wire] \
+    swapped added
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
-grow_port_hold $fast $port_hold_margin $delay_cells [port_hold_cells] $port_buffer_wire
+set padded [grow_port_hold $corners $port_hold_margin $delay_cells $port_buffer_wire]
 global_route -end_incremental
 estimate_parasitics -global_routing
 set_dont_use $dont_use
-puts "port hold padding: [llength $padded] more ports"
+puts "port hold padding: $padded ports, $swapped more port buffers made delay cells, $added more cells added"
 report_stage 4_2_port_hold
 
 # Repair on the routed estimates
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+
+# Port paths that setup repair left under the margin are padded again, and
+# the scan paths that miss get their delay cells, before the hold repair of
+# the rest.
+unset_dont_use $delay_cells
+global_route -start_incremental
+lassign [pad_port_hold $corners $port_hold_margin $delay_cells $delay_cell_ps $port_buffer_ps $port_buffer_wire] \
+    swapped added
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+set padded [grow_port_hold $corners $port_hold_margin $delay_cells $port_buffer_wire]
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+set scan_padded [pad_scan_hold $corners $hold_margin $delay_cells $delay_cell_ps]
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+grow_scan_hold $corners $hold_margin $delay_cells $scan_padded
+global_route -end_incremental
+estimate_parasitics -global_routing
+set_dont_use $dont_use
+puts "port hold padding after setup repair: $padded ports, $swapped more port buffers made delay cells,\
+    $added more cells added; [llength $scan_padded] scan paths padded"
 
 # Hold repair of the rest
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

@@ -123,22 +123,23 @@ set route_adjustment 0.10
 set route_adjustment_layers {M2-M3 M5-M7}
 # Slack that repair on routed estimates and wires keeps in hand, since
 # sign-off extracts the wires anew. Hold repair pads only the ends under its
-# margin. Sign-off's worst hold at FF came out 1.4 and 2.5 ps under the flow's
-# own on two layouts of this flow, so a hold margin of 4 ps covers the gap
+# margin. Sign-off's worst hold at FF came out 0.6 to 3.5 ps under the flow's
+# own on four layouts of this flow, so a hold margin of 5 ps covers the gap
 # with 1.5 ps to spare, at global routing as after detailed routing.
 set route_setup_margin 10
-set route_hold_margin 4
+set route_hold_margin 5
 set hold_margin $route_hold_margin
 
 # Port hold padding
 # Delay cells from the smallest, with first guesses of their delay at FF in
-# ps, which the padding corrects by timing. A port buffer that drives no more
-# than port_buffer_wire um (the half perimeter of its net) may become a delay cell
-# too.
+# ps, which the padding corrects by timing, and that of the plain port
+# buffer. A port buffer whose wires are no longer than port_buffer_wire um
+# (half perimeter) may become a delay cell.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set delay_cell_ps {10 18 27 34}
+set port_buffer_ps 12
 set port_buffer_wire 20
-set port_hold_margin 8
+set port_hold_margin 10
 
 # Fill
 # Fillers only, of both flavors in use: the kit's decap cells have M1 shapes
