@@ -666,23 +666,31 @@ inputs from spine registers 450 ps input  clock to output and up to 250 um of
 Buffers added by the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's synthesized netlist has 9,347 cells of its own. The layout adds
-port buffers, repeaters, hold buffers and the clock tree, and the table below
-counts every buffer that the synthesized netlist does not have. Each buffer is
-classed by the net that it sits on, traced through buffer and inverter chains
-to the real driver and loads, and counted by the step that added it. The
-table is written by ``make top-buffer-classes`` from the final top of the
-flow at commit de199b9 (run record "Buffers of the top").
+The top's synthesized netlist has 9,383 cells of its own. The layout adds
+port buffers, repeaters, hold cells, the clock tree and the spare cells, and
+the table below counts every buffer and delay cell that the synthesized
+netlist does not have (spare cells aside). Each is classed by the net that it
+sits on, traced through buffer and inverter chains to the real driver and
+loads, and counted by the step that added it. The table is written by ``make
+top-buffer-classes`` from the final top of release 1.2 (run record "Release
+1.2"), and ``make reports`` on the final layouts fails when a class is over
+its limit: 2,171 hold cells at the input ports, one for each of the 2,155
+functional input bits and the 16 scan inputs, 85 hold cells elsewhere, and
+3,800 repeaters (the non-port buffers of the five wire classes).
 
 .. include:: psr_top_buffers.rst
 
+Repeaters
+^^^^^^^^^
+
 The repeaters need a spacing that the slew limit sets. An unbuffered M4 wire
 (20.3 ohm and 0.189 fF per um in the kit's wire values), driven by a
-``BUFx2`` into another, reaches the limit of 320 ps at SS at about 150 um. We
-take the driver's table slew, with the limit as its input slew, and add 2.2
-times the wire's Elmore delay. The budgets bind later. The tightest is the
-420 ps that a west or east port path keeps after its 550 ps and the 30 ps of
-uncertainty, and such a wire would use it up only at about 330 um.
+``BUFx2`` into another, reaches the limit of 320 ps at SS at about 150 um; on
+M6 it is 184 um. We take the driver's table slew, with the limit as its input
+slew, and add 2.2 times the wire's Elmore delay. The budgets bind later. The
+tightest is the 420 ps that a west or east port path keeps after its 550 ps
+and the 30 ps of uncertainty, and such a wire would use it up only at about
+330 um.
 
 A west bit is registered in the spine and runs east along it to its tile, at
 most the die's width of 353 um. The east bus runs the same way from each
@@ -691,41 +699,78 @@ bit runs from the south edge up across its tile to the spine. Divided by
 150 um, the wire that each class drives needs about 1,100 repeaters on the
 west bus, 1,700 on the east bus, 200 on the local port's wires and 350 on the
 fan-out of scale, tag, stall and SRAM control, some 3,400 in all, beside the
-3,255 port buffers. The layout has 4,368, one every 58 to 92 um along the
-buses, so about 1,000 more than the slew limit alone needs. They come from
-the repair after placement, which buffers long nets for slew and length on
-placement estimates (2,765), and from setup repair (1,603).
+3,255 port buffers.
 
-Earlier flows had about 16,700 repeaters there. The placer kept its own
-buffers from an early spread of the cells, and the repair after global
-routing also buffered nets that run into or over the tiles against crosstalk.
-No limit of this specification or of sign-off asks for that, and both are now
-off. Note that nothing in the flow or in sign-off analyzes crosstalk.
+Release 1.1 had 4,368 repeaters, about 1,000 more than that. Two causes were
+found. The estimates before routing took the kit's mean wire of all layers,
+with 1.6 times M4's resistance, and setup repair before routing sized every
+cell and then buffered for slack that paths already had (1,000 to 1,900
+buffers on placement estimates, with four failing ends). The layout now
+estimates wires on M4 along the spine and M5 across it, where the buses are
+planned, cuts no wire longer than 150 um, and lets setup repair before
+routing size and swap cells only. Repair on global routes may still buffer
+where a path needs it. Release 1.2 has 3,226 repeaters, which is within 200
+of the estimate above. No slew, capacitance or fanout limit is broken at
+sign-off. Note that nothing in the flow or in sign-off analyzes crosstalk.
 
-The hold buffers at the input ports follow from the minimum input delay of
-0 ps against the mean clock arrival. The reference edge is taken early and
-the port register's edge late, with 5% of derate each way and no common clock
-path to credit, and the port registers sit at the ends of their gated
-branches. For example, at FF on the layout of commit 0c2323b
-``west_data[5]`` starts at 239.9 ps and its register's clock arrives at
-278.2 ps. With 10 ps of uncertainty, a hold time of 7.9 ps and a margin of
-6 ps the path needs 52 ps, of which its port buffer gives 14 ps, so four
-``BUFx2`` of 11.5 ps each are needed. The west bus has 3,924 hold buffers,
-about four for each input, and the local port's inputs 1,406.
+Hold at the ports
+^^^^^^^^^^^^^^^^^
 
-Port hold is padded only once routed wires are known: by the repair after
-global routing, and by the repair on extracted wires after detailed routing,
-with a margin of 8 ps and only on ends below it. The clock tree stage no
-longer repairs hold on placement estimates, which had padded the same paths
-a first time (3,158 buffers at commit 453eb1b). The margin of 8 ps covers the
-difference between the flow's extraction and sign-off's, which on one trial
-layout left a port path at +1.7 ps in sign-off against +8.3 ps in the flow.
+The hold need of a port path follows from the minimum input delay of 0 ps
+against the mean clock arrival. The reference edge is taken early and the
+port register's edge late, with 5% of derate each way over some 250 ps of
+insertion at FF and no common clock path to credit. That alone costs about
+26 ps. The uncertainty of 10 ps, the register's hold time and its place on
+its gated branch add the rest. ``make hold-need`` prints the need of one
+west and one local bit on the flow's extraction, at each corner with and
+without the derates. On release 1.2 (run record "Release 1.2"):
 
-The east outputs, whose minimum output delay is also 0 ps, now need almost
-no hold buffers (32), because the east register's clock-to-output, its
-inverter and the output buffer already give the check its 46 ps. The clock
-tree is counted apart. Of the rest, 178 buffers form the scan enable's tree
-to the sixteen tiles and every scan flop of the top.
+================ ====== ========= =============== ======== ==========
+bit              corner need (ps) need, no derate pad (ps) slack (ps)
+================ ====== ========= =============== ======== ==========
+``west_data[5]`` FF     57.6      31.5            89.0     +31.3
+``west_data[5]`` SS     66.3      21.6            158.8    +92.5
+``loc_data[5]``  FF     35.8      9.5             41.9     +6.1
+``loc_data[5]``  SS     58.4      12.7            76.0     +17.6
+================ ====== ========= =============== ======== ==========
+
+The need is the required time less the port's arrival, and the pad is what
+the path takes from the port to its register, port buffer and wire included.
+Delay cells are slower at SS, so FF binds. A port buffer (``BUFx2``) gives
+about 12 ps at FF, and a west bit with its register on the mean would still
+need about 42 ps. Moving the port registers' clocks earlier helps only by
+half, because they are most of the top's registers and the mean moves with
+them, and beyond the sign-off's window of 30 ps about the mean it would need
+an offset for most of the registers that the window exists for. So the
+clocks stay as they are and the paths are padded.
+
+The platform bars the kit's delay cells (``HB1xp67`` to ``HB4xp67``), and
+hold repair strings ``BUFx2`` of about 12 ps each, four on a west bit. The
+layout frees the delay cells for its own padding alone
+(``flow/psr_top/port_hold.tcl``). Each port path under 10 ps at either
+corner gets one delay cell, the smallest whose delay at FF covers the need,
+in front of its register (or of an output's buffer), and the next larger one
+while the path still misses. A port buffer whose wires are short (20 um)
+becomes the delay cell itself where that covers the need, which serves the
+east outputs with no cell added (60 of them) and 181 west inputs. The
+padding runs at the clock tree stage, ahead of setup repair, whose own hold
+passes would pad the same paths with buffers, and again on global routes.
+Padding cells are then kept from later repairs. Scan paths that miss get
+one delay cell each as well. The remaining misses go to the hold repairs on
+global routes and on extracted wires, which keep 5 ps. Sign-off's worst hold
+at FF came out 0.6 to 3.5 ps under the flow's own on four layouts of this
+flow, so 5 ps covers that gap.
+
+In release 1.2, 1,883 delay cells pad the input ports and 249 buffers from
+the hold repairs add to them, 2,132 in all against 5,331 in release 1.1. The
+repairs' buffers sit where the estimate on global routes was short by more
+than the largest delay cell, and several of them were not needed once routed
+(``west_data[5]`` above keeps 31 ps at FF). Of the 131 hold cells elsewhere,
+121 are delay cells on scan paths between neighbouring flops, most of them
+between the east port registers, whose branches of the tree differ in
+insertion. That is over the limit of 85, and ``signoff/pending`` says so.
+The clock tree is counted apart. Of the rest, 109 buffers form the scan
+enable's tree to the sixteen tiles and every scan flop of the top.
 
 Verification
 ------------

@@ -6,6 +6,7 @@ BUFFER_STAGES := 2_1_global_place 2_2_scan 2_3_repair_design 2_place 3_1_tree 3_
 BUFFER_TABLE ?= doc/psr_top_buffers.rst
 # Most buffers of a class on the final top (specification, Buffers added by
 # the layout); 'repeaters' counts the non-port buffers of the wire classes.
+# A class over its limit passes only while signoff/pending holds it open.
 BUFFER_LIMITS ?= hold, input ports=2171;hold, elsewhere=85;repeaters=3800
 
 .PHONY: top-buffer-classes
@@ -21,4 +22,4 @@ top-buffer-classes: scripts/buffer_classes.py
 		--rc $(PLATFORM_DIR)/setRC.tcl \
 		$(foreach stage,$(BUFFER_STAGES),--stage $(stage)=$(TOP_BUILD)/$(stage).def) \
 		--command "make top-buffer-classes$(if $(filter-out doc/psr_top_buffers.rst,$(BUFFER_TABLE)), BUFFER_TABLE=$(BUFFER_TABLE))" --list $(TOP_BUILD)/reports/buffers.tsv -o $(BUFFER_TABLE) \
-		--limits "$(BUFFER_LIMITS)"
+		--limits "$(BUFFER_LIMITS)" --pending signoff/pending

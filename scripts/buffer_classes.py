@@ -51,6 +51,8 @@ def parse_arguments():
     parser.add_argument("--rest-groups", type=int, default=6)
     parser.add_argument("--command", default="", help="command line named in the table's heading")
     parser.add_argument("--list", help="also write every buffer with its class, step and stage to this file")
+    parser.add_argument("--pending", help="open items list whose LEVEL:buffers:CLASS rows excuse a class over its limit")
+    parser.add_argument("--level", default="psr_top", help="level name of the pending rows")
     parser.add_argument("--limits", default="", metavar="CLASS=COUNT;...",
                         help="fail if a class, or 'repeaters' (the non-port buffers of the wire classes), "
                              "has more buffers than COUNT")
@@ -550,7 +552,8 @@ def main():
             layers[row["category"]].update(layer_lengths(row["sink"].getWire(), design.dbu))
 
     write_report(arguments, rows, stages, layers, masters, cells, rc, slew_limit, design)
-    over = check_limits([limit for limit in arguments.limits.split(";") if limit.strip()], rows)
+    over = check_limits([limit for limit in arguments.limits.split(";") if limit.strip()], rows,
+                        pending_classes(arguments.pending, arguments.level))
     if arguments.list:
         with open(arguments.list, "w") as out:
             out.write("buffer\tcell\tclass\tstep\tstage\twire_um\tdriven_by\tloads\n")
@@ -563,20 +566,49 @@ def main():
         sys.exit(1)
 
 
-def check_limits(limits, rows):
+def slug(name):
+    return re.sub(r"\W+", "_", name).strip("_")
+
+
+# Classes that the open items list names, as LEVEL:buffers:CLASS with the
+# class in words joined by underscores (hold_elsewhere)
+def pending_classes(path, level):
+    if not path:
+        return set()
+    names = set()
+    with open(path) as text:
+        for line in text:
+            key = line.split()[0] if line.strip() and not line.startswith("#") else ""
+            parts = key.split(":")
+            if len(parts) == 3 and parts[0] == level and parts[1] == "buffers":
+                names.add(parts[2])
+    return names
+
+
+def check_limits(limits, rows, pending):
     counts = collections.Counter(row["category"] for row in rows)
     counts["repeaters"] = sum(1 for row in rows if row["category"] in REPEATER_CLASSES and row["step"] != "port buffers")
     over = []
+    listed = set()
     for limit in limits:
         name, _, most = limit.strip().rpartition("=")
         if name not in CLASSES and name != "repeaters":
             fail(f"no class {name!r} to limit")
         if not most.isdigit():
             fail(f"limit of {name!r} is not a count: {most!r}")
-        verdict = "over" if counts[name] > int(most) else "within"
+        is_over = counts[name] > int(most)
+        if slug(name) in pending:
+            listed.add(slug(name))
+            verdict = "over, open in the pending list" if is_over else "within, but listed as open"
+            if not is_over:
+                over.append(f"{name}: {counts[name]} buffers, within its limit {most}, but the pending list holds it")
+        else:
+            verdict = "over" if is_over else "within"
+            if is_over:
+                over.append(f"{name}: {counts[name]} buffers, limit {most}")
         print(f"{name}: {counts[name]} buffers, limit {most}, {verdict}")
-        if counts[name] > int(most):
-            over.append(f"{name}: {counts[name]} buffers, limit {most}")
+    for name in sorted(pending - listed):
+        over.append(f"the pending list names {name!r}, which has no limit")
     return over
 
 
