@@ -19,33 +19,17 @@ psr_top,bench_merge_latency_cycles,13
 psr_top,bench_merge_rate_pct,100
 psr_top,bench_workload_end_ns,3058
 psr_top,bench_workload_start_ns,229
-psr_top,cell_area_um2,2946.33
+psr_top,cell_area_um2,2630.07
 psr_top,core_area_um2,19794.7
 psr_top,die_area_um2,93198.4
 psr_top,excepted_endpoints,518
 psr_top,exceptions,16
-psr_top,hold_slack_ns,0.006503
+psr_top,hold_slack_ns,0.004883
 psr_top,max_delays_ns,1
 psr_top,period_ns,1
-psr_top,power_mw,299.144
-psr_top,setup_slack_ns,0.032677
-psr_top,synth_cells,9347
-psr_top,timed_endpoints,27943
-psr_top,wire_length_um,736396
-psr_top_order_rows,bench_merge_latency_cycles,13
-psr_top_order_rows,bench_merge_rate_pct,100
-psr_top_order_rows,bench_workload_end_ns,3058
-psr_top_order_rows,bench_workload_start_ns,229
-psr_top_order_rows,cell_area_um2,2948.12
-psr_top_order_rows,core_area_um2,19794.7
-psr_top_order_rows,die_area_um2,93198.4
-psr_top_order_rows,excepted_endpoints,518
-psr_top_order_rows,exceptions,16
-psr_top_order_rows,hold_slack_ns,0.006503
-psr_top_order_rows,max_delays_ns,1
-psr_top_order_rows,period_ns,1
-psr_top_order_rows,power_mw,299.148
-psr_top_order_rows,setup_slack_ns,0.03265
-psr_top_order_rows,synth_cells,9383
-psr_top_order_rows,timed_endpoints,27947
-psr_top_order_rows,wire_length_um,736809
+psr_top,power_mw,297.384
+psr_top,setup_slack_ns,0.037052
+psr_top,synth_cells,9383
+psr_top,timed_endpoints,27945
+psr_top,top_cells_power_mw,18.1405
+psr_top,wire_length_um,734784
