@@ -23,3 +23,12 @@ top-buffer-classes: scripts/buffer_classes.py
 		$(foreach stage,$(BUFFER_STAGES),--stage $(stage)=$(TOP_BUILD)/$(stage).def) \
 		--command "make top-buffer-classes$(if $(filter-out doc/psr_top_buffers.rst,$(BUFFER_TABLE)), BUFFER_TABLE=$(BUFFER_TABLE))" --list $(TOP_BUILD)/reports/buffers.tsv -o $(BUFFER_TABLE) \
 		--limits "$(BUFFER_LIMITS)" --pending signoff/pending
+
+# Power of the top's own cells by buffer class, from the top's sign-off power
+# run and the buffer list of the same layout; POWER_CLASSES_BEFORE adds the
+# columns of another layout as --power NAME=TSV --buffers NAME=TSV.
+POWER_CLASSES_BEFORE ?=
+.PHONY: power-classes
+power-classes:
+	python3 scripts/power_by_class.py $(POWER_CLASSES_BEFORE) --power "this=build/signoff/$(TOP)/power/instances.tsv" \
+		--buffers "this=$(TOP_BUILD)/reports/buffers.tsv"
