@@ -51,7 +51,7 @@ def parse_arguments():
     parser.add_argument("--rest-groups", type=int, default=6)
     parser.add_argument("--command", default="", help="command line named in the table's heading")
     parser.add_argument("--list", help="also write every buffer with its class, step and stage to this file")
-    parser.add_argument("--pending", help="open items list whose LEVEL:buffers:CLASS rows excuse a class over its limit")
+    parser.add_argument("--pending", help="open items list whose buffers:LEVEL:CLASS rows excuse a class over its limit")
     parser.add_argument("--level", default="psr_top", help="level name of the pending rows")
     parser.add_argument("--limits", default="", metavar="CLASS=COUNT;...",
                         help="fail if a class, or 'repeaters' (the non-port buffers of the wire classes), "
@@ -570,8 +570,9 @@ def slug(name):
     return re.sub(r"\W+", "_", name).strip("_")
 
 
-# Classes that the open items list names, as LEVEL:buffers:CLASS with the
-# class in words joined by underscores (hold_elsewhere)
+# Classes that the open items list names, as buffers:LEVEL:CLASS with the
+# class in words joined by underscores (hold_elsewhere). The sign-off command
+# takes rows of a name that is no configuration of its as the project's own.
 def pending_classes(path, level):
     if not path:
         return set()
@@ -580,7 +581,7 @@ def pending_classes(path, level):
         for line in text:
             key = line.split()[0] if line.strip() and not line.startswith("#") else ""
             parts = key.split(":")
-            if len(parts) == 3 and parts[0] == level and parts[1] == "buffers":
+            if len(parts) == 3 and parts[0] == "buffers" and parts[1] == level:
                 names.add(parts[2])
     return names
 
