@@ -47,7 +47,7 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_STAMPS)/synth
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 
 $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) \
-		flow/lib/scan.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl FORCE
+		flow/lib/scan.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pins.tsv FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
@@ -80,6 +80,15 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.odb scripts/draw_layout.tcl
 top-check-floorplan: $(TOP_BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/2_place.def --setup flow/$(TOP)/setup.tcl \
 		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def
+	python3 scripts/pin_list.py check --def $(TOP_BUILD)/2_place.def --list flow/$(TOP)/pins.tsv
+
+# The pin list from a routed top of release 1.0 (commit 5fd8109, make top-final
+# there): make top-pin-list PIN_DEF=that checkout's build/psr_top/final/psr_top.def
+.PHONY: top-pin-list
+top-pin-list:
+	@[ -n "$(PIN_DEF)" ] || { echo "top-pin-list takes PIN_DEF=DEF of release 1.0's routed top"; exit 1; }
+	python3 scripts/pin_list.py write --def $(PIN_DEF) -o flow/$(TOP)/pins.tsv \
+		--source "the routed top of release 1.0 (commit 5fd8109, make top-final, build/psr_top/final/psr_top.def)"
 
 # Spare cells of the final top, each of the placed top's still there
 .PHONY: top-check-spares

@@ -25,7 +25,7 @@ TILE_SCAN_CHAINS = 4
 TILE_CHAIN_BALANCE = 0.02
 
 # Top targets
-# The specification asks for an outline of about 1.3 to 1. We take that as any
+# The specification asks for an outline of about 1.3 to 1. That is taken as any
 # ratio that rounds to 1.3, because the die follows from the measured tile
 # outline and the spine height and is never solved for the ratio itself.
 TOP_ASPECT = 1.3

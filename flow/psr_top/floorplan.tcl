@@ -213,39 +213,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/psr_top/pdn.tcl
 
 # Pins
-# Both clocks enter in the middle of the north edge, above the middle channel
-# that their trunk takes to the spine, hclk twenty M7 tracks east of clk.
-set middle_x [expr {[lindex $column_x 4] - $middle_channel / 2}]
-set clock_layer [lindex $north_south_layers 0]
-place_pin -pin_name clk -layer $clock_layer -location [list $middle_x $die_height] -force_to_die_boundary
-place_pin -pin_name hclk -layer $clock_layer -location [list [expr {$middle_x + 1.28}] $die_height] \
-    -force_to_die_boundary
-
-# Local row column c below tile column c/4, in order west to east
-set quarter [expr {$tile_width / 4}]
-for {set data_column 0} {$data_column < 32} {incr data_column} {
-    set left [expr {[lindex $column_x [expr {$data_column / 4}]] + ($data_column % 4) * $quarter}]
-    set names {}
-    for {set bit 0} {$bit < 32} {incr bit} {
-        lappend names "loc_data\[[expr {32 * $data_column + $bit}]\]"
-    }
-    set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $left [expr {$left + $quarter}]] \
-        -group -order
-}
-# The scale, tag and handshake of the local port reach every tile column, so
-# they enter below the middle channel.
-set_io_pin_constraint -pin_names [get_ports {loc_valid loc_ready loc_scale* loc_tag*}] \
-    -region [format "bottom:%.3f-%.3f" [expr {$middle_x - $middle_channel / 2}] [expr {$middle_x + $middle_channel / 2}]]
-
-# Links on the spine's edges
-set_io_pin_constraint -pin_names [get_ports west_*] -region [format "left:%.3f-%.3f" $spine_bottom $spine_top]
-set_io_pin_constraint -pin_names [get_ports east_*] -region [format "right:%.3f-%.3f" $spine_bottom $spine_top]
-
-# AHB, resets and scan over the two middle tile columns of the north edge
-set_io_pin_constraint -pin_names [get_ports {rst_n hresetn ahb_* scan_* test_mode}] \
-    -region [format "top:%.3f-%.3f" [lindex $column_x 3] [expr {[lindex $column_x 4] + $tile_width}]]
-place_pins -hor_layers $edge_layers -ver_layers $north_south_layers -corner_avoidance $core_margin \
-    -min_distance 2 -min_distance_in_tracks
+# The top's pins stand where release 1.0 placed them, so that its LEF stays
+# the integrating team's. flow/psr_top/pins.tsv lists each signal pin's layer,
+# rectangle and status, as scripts/pin_list.py read them from release 1.0's
+# routed top (make top-pin-list), and make top-check-floorplan holds the
+# placed top to that list. Release 1.0 had placed them by these rules: both
+# clocks fixed in the middle of the north edge, above the middle channel that
+# their trunk takes to the spine (hclk twenty M7 tracks east of clk); each
+# local row column of 32 bits in order below its quarter of a tile column;
+# the local port's scale, tag and handshake below the middle channel; the
+# west and east links on the spine's edges; AHB, resets and scan over the two
+# middle tile columns of the north edge. The power pins come from the bump
+# list (pdn.tcl).
+source flow/psr_top/pins.tcl
+place_listed_pins $block flow/psr_top/pins.tsv
 
 # SRAM write masks
 # Every bank's write mask is tied high, and synthesis gives all 1,024 pins one
