@@ -42,7 +42,10 @@ run change                                       hold,    hold,     repeaters fl
                                                                                +37.6 / +5.5
 15  hold margin 5 ps                              2,095    124       3,209     +29.8 / +5.1
 16  hold margin 4 ps                              2,080    96        3,209     not read / +4.2
-17  hold margin 5 ps, the release's flow          2,132    131       3,226     +29.5 / +5.0
+17  hold margin 5 ps                              2,132    131       3,226     +29.5 / +5.0;
+                                                                               +37.1 / +4.9
+18  pins at release 1.0's places, the release's   2,067    43        3,201     +29.8 / +5.1;
+    flow                                                                       see below
 === ============================================ ======== ========= ========= ======================
 
 Runs 10 and 12 changed nothing that mattered (setup repair with
@@ -79,14 +82,33 @@ elsewhere follow the margin: 96 at 4 ps, 131 at 5 ps and 158 at 6 ps, against
 a limit of 85. Most of them pad scan paths between the east port registers,
 which the spare cells' changes to the tree made worse (run 8 against 9).
 
+Pins. Run 17's full sign-off passed, but the hand-off LEF of its top was not
+release 1.0's: 2,205 of the 3,260 signal pins stood elsewhere on their edges.
+The floorplan placed them with ``place_pins`` in regions and orders, and
+that assignment follows the synthesized netlist, which release 1.1's change
+to the merge control had changed (9,347 cells to 9,383). So runs 0 to 17 all
+had pins other than release 1.0's.
+From run 18 the floorplan places each signal pin as ``flow/psr_top/pins.tsv``
+lists it, from release 1.0's routed top (``scripts/pin_list.py``), and
+``make top-check-floorplan`` fails when a placed top's pins differ from the
+list (it failed on run 17's layout, 2,205 pins). With the pins back, the hold
+cells elsewhere fell from 131 to 43, most of the drop on the east outputs
+(81 to 20 reaching ``east_data``) and at the tiles' local inputs (24 to 9):
+the east pins had been dealt to other bits than the registers beside them.
+The account above of the cells elsewhere, as scan paths between the east
+port registers, is run 17's reading and did not look at the pins. The
+sign-off figures of run 18 are those of the release (run record "Release
+1.2").
+
 Not done or not checked
 -----------------------
 
-* The hold cells elsewhere stay over their limit of 85 (131), and
-  ``signoff/pending`` lists them.
+* Run 17's hold cells elsewhere (131) were over their limit of 85; run 18's
+  (43) are within it, and ``signoff/pending`` lists none.
 * Some input ports carry hold repair buffers beyond their delay cell where
-  the estimate on global routes was short; ``west_data[5]`` keeps 31 ps at FF
-  once routed (``make hold-need``).
+  the estimate on global routes was short. On run 17 ``west_data[5]`` kept
+  31 ps at FF once routed; on run 18 it has two delay cells and keeps
+  16.6 ps (``make hold-need``).
 * Runs 2, 3 and 16 had no sign-off run, and the other partial runs checked
   only the groups named. The whole sign-off ran on the release's layout
   (run record "Release 1.2").

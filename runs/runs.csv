@@ -14,3 +14,4 @@ release_5fd8109,psr_tile and psr_top,"make signoff, signoff run --release and ma
 release_b328e4c,"psr_tile, psr_top and the ECO psr_top_order_rows","make signoff (release 1.0 and the ECO), signoff run --release on all three and make handoff from a clean checkout (PASS)",32.65 (ECO top),0,5.4 (tile FF; ECO top +6.5),0,0,--,release_1_1.rst
 top_spares,psr_top,"final layout (flow extraction; sign-off equiv, constrained, structure, placement, electrical, slack, lvs, power only: PASS)",58.9,0,8.0 (FF),3 tracks at global route (as without spares),0 (router),65053.5,psr_top_spares.rst
 top_rework,psr_top,"final layouts of 17 flow runs (flow extraction; partial sign-off on five)",29.5 (run 17),0,5.0 (FF; run 17),0,0 (router),64719.6,psr_top_rework.rst
+top_pins,psr_top,"final layout with release 1.0's pins (run 18; whole sign-off in the working build: PASS)",38.9 (sign-off),0,4.5 (sign-off FF),0,0 (router),64688.0,psr_top_rework.rst

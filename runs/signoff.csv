@@ -19,17 +19,17 @@ psr_top,bench_merge_latency_cycles,13
 psr_top,bench_merge_rate_pct,100
 psr_top,bench_workload_end_ns,3058
 psr_top,bench_workload_start_ns,229
-psr_top,cell_area_um2,2630.07
+psr_top,cell_area_um2,2598.48
 psr_top,core_area_um2,19794.7
 psr_top,die_area_um2,93198.4
 psr_top,excepted_endpoints,518
 psr_top,exceptions,16
-psr_top,hold_slack_ns,0.004883
+psr_top,hold_slack_ns,0.004485
 psr_top,max_delays_ns,1
 psr_top,period_ns,1
-psr_top,power_mw,297.384
-psr_top,setup_slack_ns,0.037052
+psr_top,power_mw,297.182
+psr_top,setup_slack_ns,0.03888
 psr_top,synth_cells,9383
-psr_top,timed_endpoints,27945
-psr_top,top_cells_power_mw,18.1405
-psr_top,wire_length_um,734784
+psr_top,timed_endpoints,27947
+psr_top,top_cells_power_mw,17.9368
+psr_top,wire_length_um,737891
