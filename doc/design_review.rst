@@ -278,7 +278,8 @@ Release 1.2: the top implemented again
 The plan for release 1.2 (the top placed and routed again with one delay
 cell for each port path, repeaters at the slew-limited spacing and spare
 cells, at release 1.1's function) was read before the flow was changed. The
-reading found five faults, each answered in the plan as it was carried out.
+reading found five faults (P1 to P5), each answered in the plan as it was
+carried out, and the release run found a sixth (P6).
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +308,9 @@ reading found five faults, each answered in the plan as it was carried out.
        the need.
      - must fix
      - The bar is no hold violation at sign-off. The flow's hold repair
-       keeps 4 ps, from the measured gap between its own worst hold at FF
-       and sign-off's on two layouts (1.4 and 2.5 ps).
+       keeps 5 ps, from the measured gap between its own worst hold at FF
+       and sign-off's on four layouts (0.6 to 3.5 ps, run record: Top
+       implemented again).
      - specification, Buffers added by the layout; ``signoff/psr_top.toml``
        goals
    * - P3
@@ -335,3 +337,14 @@ reading found five faults, each answered in the plan as it was carried out.
      - They stay buildable from their own commits, and the README says how
        and that their lock check now fails there.
      - README, Releases 1.0 and 1.1
+   * - P6
+     - Found by the first clean-checkout release run, not by the reading:
+       the floorplan deals the pins by ``place_pins``, whose assignment
+       follows the synthesized netlist, so release 1.1's change moved 2,205
+       of the 3,260 signal pins and the top's LEF was no longer release
+       1.0's. Nothing in the project compared the pins.
+     - must fix
+     - The floorplan places each signal pin as ``flow/psr_top/pins.tsv``
+       lists it, from release 1.0's routed top, and the top's floorplan
+       check fails on any pin that differs from the list.
+     - specification, Floorplan; run record: Release 1.2

@@ -62,21 +62,21 @@ the flops of every instance as follows:
 ====== ====== ============ ============ ==========
 clock  corner mean (ps)    latest (ps)  skew (ps)
 ====== ====== ============ ============ ==========
-clk    SS     446.9        467.6        36.7
-clk    FF     263.3        276.3        26.2
-hclk   SS     131.2        131.8        1.6
-hclk   FF     72.0         72.7         1.6
+clk    SS     428.7        445.1        29.8
+clk    FF     254.0        263.4        21.6
+hclk   SS     123.7        124.6        1.7
+hclk   FF     68.2         69.1         1.7
 ====== ====== ============ ============ ==========
 
 These figures, and each instance's own, are in the generated report "Clock
-insertion and skew" (``make reports REPORT_LAYOUT=final`` at commit 54b67ec).
-The port budgets count from the mean arrival at the top's own registers,
-446.9 ps at SS and 261.0 ps at FF in the same report. The systolic array and
-the neighbouring clusters balance their trees to that arrival, which is why
+insertion and skew" of release 1.2 (run record "Release 1.2"). The port
+budgets count from the mean arrival at the top's own registers, 431.9 ps at
+SS and 252.3 ps at FF in the same report. The systolic array and the
+neighbouring clusters balance their trees to that arrival, which is why
 every flop's insertion must stay within the cap of 595 ps.
 
 The SRAM banks are clocked ahead of the flops on purpose. At FF the banks
-lead the flops' mean arrival by 37 to 58 ps, and at SS by 42 to 94 ps,
+lead the flops' mean arrival by 36 to 47 ps, and at SS by 41 to 74 ps,
 depending on their place along the spine. Each bank's figures are in the
 same report.
 
@@ -90,12 +90,13 @@ combinational arc that a timing model of ``psr_top`` must carry. After the
 release ``loc_ready`` stays low until the fourth ``clk`` edge, so only the
 asserting edge of ``rst_n`` passes through the arc.
 
-Our constraints bound every path from ``rst_n`` to 1,000 ps with
+The block's constraints bound every path from ``rst_n`` to 1,000 ps with
 ``set_max_delay -ignore_clock_latency`` and take away its hold check. With
 the output budget of 350 ps on ``loc_ready``, the arc must fit in 650 ps. On
-the final layouts it takes 274.7 ps at SS from the ``rst_n`` pin to the
-``loc_ready`` pin, leaving +375.3 ps (flat timing of mode func at SS, ``make
-reports REPORT_LAYOUT=final`` at commit 54b67ec).
+the final layouts of release 1.2 it takes 276.0 ps at SS from the ``rst_n``
+pin to the ``loc_ready`` pin, leaving +374.0 ps (flat timing of mode func at
+SS, ``make reports REPORT_LAYOUT=final``, run record "Release 1.2"), against
+274.7 ps in release 1.1.
 
 At the cluster, the path runs from the source of ``rst_n`` through the arc to
 the registers of the systolic array that sample ``loc_ready``. If ``rst_n``
@@ -188,15 +189,35 @@ part                                                   power
 16 tiles, 6.92 mW each from the tile's own sign-off    110.7 mW
 16 banks, from their typical view and the activity     88.6 mW
 16 banks, 5 mW each added by the sign-off settings     80.0 mW
-the top's own cells (clock tree 2.8 mW)                19.9 mW
-total                                                  299.1 mW
+the top's own cells (clock tree 2.9 mW)                17.9 mW
+total                                                  297.2 mW
 ====================================================== ==========
 
-The figures are those of the sign-off runs recorded at commit 54b67ec (the
-tile's at 0c2323b, unchanged since). Note that the 5 mW a bank of the
+The figures are those of the release 1.2 run (run record "Release 1.2"; the
+tile's unchanged since release 1.0). Note that the 5 mW a bank of the
 specification is added to what the bank's view already gives, so each bank
 counts about 10.5 mW in all. The top's static drop is computed at this
 power.
+
+The top's own cells take 2.0 mW less than in releases 1.0 and 1.1 (19.9 mW),
+almost all of it in the buffers that release 1.2 recovered. ``make
+power-classes`` splits the sign-off power run's cells by the buffer classes
+of the specification (Buffers added by the layout):
+
+=================== ============= ============= =============== =============== =========
+class               cells, 1.0    cells, 1.2    power 1.0 (mW)  power 1.2 (mW)  change
+=================== ============= ============= =============== =============== =========
+hold, input ports   5,331         2,067         1.16            0.29            -0.87
+hold, elsewhere     85            43            0.02            0.00            -0.02
+repeaters           4,368         3,201         7.85            6.61            -1.24
+port buffers        3,255         3,255         1.49            1.65            +0.16
+clock tree          309           318           2.83            2.85            +0.02
+spare cells         0             154           0.00            0.02            +0.02
+logic and registers 9,648         9,402         6.56            6.52            -0.04
+all                 22,996        18,440        19.90           17.94           -1.96
+=================== ============= ============= =============== =============== =========
+
+The clock tree has nine more buffers, for the 14 spare flops among others.
 
 Scan
 ----
@@ -212,8 +233,8 @@ in the specification (Scan and clock gating).
 ===================================== ===== ====== =========== ========= ========
 chains                                clock flops  tile chains top flops output
 ===================================== ===== ====== =========== ========= ========
-0, 1, 2, 4, 5, 6, 8, 9, 10, 12        clk   3,125  4           339       inverted
-13                                    clk   3,126  4           340       true
+0, 1, 2, 4, 5, 8, 9, 10, 12           clk   3,125  4           339       inverted
+6, 13                                 clk   3,126  4           340       true
 3, 11                                 clk   3,482  5           0         true
 7, 14                                 clk   3,483  5           0         inverted
 15                                    hclk  111    0           111       inverted
@@ -224,7 +245,8 @@ inverted. The four flops of the two reset synchronizers and the 14 spare
 flops (see Spare cells) are on no chain. A
 load of the longest chain takes 3,483 shifts, 34.8 us at 100 MHz. The
 figures come from the scan shift simulation through every chain (``make
-scan-shift-top`` on the final netlists, at commit 24622eb), which passed.
+scan-shift`` on the final netlists of release 1.2, run record "Release
+1.2"), which passed.
 
 Hand-off views
 --------------
@@ -301,6 +323,21 @@ and then the chain lengths in the Scan table change. ``make handoff`` checks
 that every spare of the placed top is still in the final layout before it
 writes the list.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the top with release 1.1's function. Nothing
+changes at the pins: the top's LEF and bump list are byte for byte those of
+release 1.0, the constraints and the tile's views are unchanged, and the
+registers read as in release 1.1. The integrating team must take the top's
+new GDS, netlist, LVS netlist, SPEF and Liberty, the SDC of both modes, and
+the new spare-cell list ``psr_top.spares.tsv``, which ``make handoff`` writes
+under ``build/handoff``. The hand-off SDC differs from release 1.0's only in
+the register whose clock pin the port budgets count from, which the new
+layout's tree picks (Clocks). The top has about 4,600 fewer cells (18,440 placed), most
+of them hold and repeater buffers, and its own cells take 17.9 mW. The scan
+chains keep their lengths, and the spare flops are on none of them.
+
 Release 1.1
 -----------
 
@@ -311,7 +348,8 @@ pins. The top's LEF and bump list are byte for byte those of release 1.0, and
 the tile's views are unchanged. The integrating team must take the top's new
 GDS, netlist, LVS netlist, SPEF, Liberty and SDC, which ``make handoff``
 writes under ``build/handoff_order_rows``. Scan chain 6 is one flop longer
-(3,126) and its output is no longer inverted.
+(3,126) and its output is no longer inverted. Since release 1.2 the change is in the
+RTL, and the top is laid out anew with it.
 
 ``PARAMS`` reads the same in both releases, so software cannot tell them
 apart from the registers. A system that must know which count it reads has
@@ -329,11 +367,12 @@ What was not checked
 --------------------
 
 Both levels pass their sign-off, but some of its checks are partial with
-this kit. The figures are from the sign-off runs recorded at commit 54b67ec.
+this kit. The figures are from the sign-off runs of release 1.2 (run record
+"Release 1.2").
 
 * DRC ran on a sample of windows, 36 of the tile's 44 and 195 of the top's
   972. Markers of rules that stock blocks also break were not judged:
-  12,741 markers of 11 rules in the tile and 174,874 of 17 rules in the top.
+  12,741 markers of 11 rules in the tile and 176,870 of 17 rules in the top.
 * The kit has no layout of the SRAM macro, so DRC and LVS of the top took
   the banks as their LEF pins.
 * LVS traced the GDS's metal and vias to the cells' pins. No devices were

@@ -40,7 +40,7 @@ the exact product (1 - 2^-24) x 2^-126. On the subnormal grid this is a tie
 between 0x007FFFFF and 0x00800000, which goes to the even 0x00800000, so the
 result is the smallest normal number. A multiplier that rounds to 24 bits with
 an unbounded exponent would find 1.11...1 x 2^-127 and flush it to zero, which
-is not our result. A sum below 2^-126 is always exact on that grid, because
+is not this block's result. A sum below 2^-126 is always exact on that grid, because
 both operands are multiples of 2^-149, so for adds the rule is a plain flush.
 
 The order is fixed as ``acc + (nbr + s * local)``. An operand that is absent
@@ -187,7 +187,7 @@ need entries of their own, so
 
     ``LINK_ENTRIES = BYPASS_DEPTH + LINK_LOOP``
 
-where ``LINK_LOOP`` is the credit round trip in cycles. We count it from the
+where ``LINK_LOOP`` is the credit round trip in cycles. It is counted from the
 edge at which the sender spends a credit to the first edge at which the same
 credit can be spent again, for a west row that arrives just in time:
 
@@ -455,9 +455,9 @@ allowed from 4 to 16, and set from the first synthesis to come nearest 25,000
 cells per tile. A trial synthesis of the tile at depth 8 gave about 11,000
 cells, 2,254 of them registers. Each entry of depth adds 64 flops and a share
 of the read select in every tile, about 100 cells, so even the largest depth
-stays far below 25,000. We therefore set ``BYPASS_DEPTH`` to 16, the nearest
+stays far below 25,000. ``BYPASS_DEPTH`` is therefore set to 16, the nearest
 allowed value, which also gives the most room for west rows that lead, and
-correct the planned tile size to the measured count instead of padding the
+the planned tile size is corrected to the measured count instead of padding the
 tile. The figures of the flow's own synthesis are recorded in the run
 records.
 
@@ -503,6 +503,17 @@ R180. A bank then keeps its read-data bits in the same order as the pins of
 its mirrored tile, where R0 and MY banks would cross all 64 wires. The other
 three channels are plain and at most 12 um wide. The clocks come down the
 middle plain channel.
+
+The top's pins are the integrating team's interface and stand where release
+1.0 placed them. There the floorplan had dealt them by rules: each local row
+column of 32 bits in order below its quarter of a tile column, the local
+port's scale, tag and handshake below the middle channel, the west and east
+links on the spine's edges, AHB, resets and scan over the two middle tile
+columns of the north edge, and both clocks in the middle of the north edge.
+That assignment follows the synthesized netlist, so from release 1.2 the
+floorplan places each signal pin as a list gives it, taken from release
+1.0's routed top, and the placed top's floorplan check fails on any pin
+that differs from the list.
 
 The tile's SRAM pins lie level with the bank against the spine, so the read
 data of the east column's bank, which stands just beyond it, runs about
@@ -564,6 +575,15 @@ banks of release 1.0 lead the mean arrival at every flop by 37 to 58 ps at
 the fast corner, and by 42 to 94 ps at the slow one, which the write paths
 also cover (report "Clock insertion and skew").
 
+Release 1.2 builds the tree in the same way. The port registers keep their
+place on their gated branches, since moving them earlier would not meet
+their hold need (Buffers added by the layout), and the 14 spare flops hang
+on the leaves nearest them (Spare cells). Its latest flop sees the clock
+445.1 ps after the port at SS and 263.4 ps at FF, with 29.8 and 21.6 ps of
+skew over every flop of every instance, and the banks lead the mean arrival
+by 36 to 47 ps at FF and 41 to 74 ps at SS (report "Clock insertion and
+skew", run record "Release 1.2").
+
 Spare cells
 -----------
 
@@ -572,7 +592,7 @@ alone. They sit in small clusters beside the logic that such a change is
 most likely to touch: the merge control, the registers and counters, and
 the port registers.
 
-We size them at 1 to 2% of the top's synthesized cells. Of 9,415 cells that
+They are sized at 1 to 2% of the top's synthesized cells. Of 9,415 cells that
 is 94 to 188, or 11 to 20 clusters of nine. The places below give 14
 clusters, so the top has 126 spare cells (1.34%) and 28 ties. The merge
 control (388 cells over about 56 um of the spine) takes two clusters, one at
@@ -666,7 +686,8 @@ inputs from spine registers 450 ps input  clock to output and up to 250 um of
 Buffers added by the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's synthesized netlist has 9,383 cells of its own. The layout adds
+The top's synthesized netlist has 9,383 cells of its own (9,347 before
+release 1.1's change). The layout adds
 port buffers, repeaters, hold cells, the clock tree and the spare cells, and
 the table below counts every buffer and delay cell that the synthesized
 netlist does not have (spare cells aside). Each is classed by the net that it
@@ -686,7 +707,7 @@ Repeaters
 The repeaters need a spacing that the slew limit sets. An unbuffered M4 wire
 (20.3 ohm and 0.189 fF per um in the kit's wire values), driven by a
 ``BUFx2`` into another, reaches the limit of 320 ps at SS at about 150 um; on
-M6 it is 184 um. We take the driver's table slew, with the limit as its input
+M6 it is 184 um. The estimate takes the driver's table slew, with the limit as its input
 slew, and add 2.2 times the wire's Elmore delay. The budgets bind later. The
 tightest is the 420 ps that a west or east port path keeps after its 550 ps
 and the 30 ps of uncertainty, and such a wire would use it up only at about
@@ -709,7 +730,7 @@ buffers on placement estimates, with four failing ends). The layout now
 estimates wires on M4 along the spine and M5 across it, where the buses are
 planned, cuts no wire longer than 150 um, and lets setup repair before
 routing size and swap cells only. Repair on global routes may still buffer
-where a path needs it. Release 1.2 has 3,226 repeaters, which is within 200
+where a path needs it. Release 1.2 has 3,201 repeaters, which is within 200
 of the estimate above. No slew, capacitance or fanout limit is broken at
 sign-off. Note that nothing in the flow or in sign-off analyzes crosstalk.
 
@@ -728,10 +749,10 @@ without the derates. On release 1.2 (run record "Release 1.2"):
 ================ ====== ========= =============== ======== ==========
 bit              corner need (ps) need, no derate pad (ps) slack (ps)
 ================ ====== ========= =============== ======== ==========
-``west_data[5]`` FF     57.6      31.5            89.0     +31.3
-``west_data[5]`` SS     66.3      21.6            158.8    +92.5
-``loc_data[5]``  FF     35.8      9.5             41.9     +6.1
-``loc_data[5]``  SS     58.4      12.7            76.0     +17.6
+``west_data[5]`` FF     53.6      28.2            70.2     +16.6
+``west_data[5]`` SS     65.5      21.8            117.9    +52.4
+``loc_data[5]``  FF     39.9      14.2            56.4     +16.6
+``loc_data[5]``  SS     57.2      12.1            93.4     +36.2
 ================ ====== ========= =============== ======== ==========
 
 The need is the required time less the port's arrival, and the pad is what
@@ -761,14 +782,17 @@ global routes and on extracted wires, which keep 5 ps. Sign-off's worst hold
 at FF came out 0.6 to 3.5 ps under the flow's own on four layouts of this
 flow, so 5 ps covers that gap.
 
-In release 1.2, 1,883 delay cells pad the input ports and 249 buffers from
-the hold repairs add to them, 2,132 in all against 5,331 in release 1.1. The
+In release 1.2, 1,925 delay cells pad the input ports and 142 buffers from
+the hold repairs add to them, 2,067 in all against 5,331 in release 1.1. The
 repairs' buffers sit where the estimate on global routes was short by more
-than the largest delay cell, and several of them were not needed once routed
-(``west_data[5]`` above keeps 31 ps at FF). Of the 131 hold cells elsewhere,
-121 are delay cells on scan paths between neighbouring flops, most of them
-between the east port registers, whose branches of the tree differ in
-insertion. That is over the limit of 85, and ``signoff/pending`` says so.
+than the largest delay cell, and some of them were not needed once routed
+(``west_data[5]`` above keeps 16.6 ps at FF). Of the 43 hold cells
+elsewhere, 39 are delay cells on scan paths between neighbouring flops, 20
+of them between the east port registers, whose branches of the tree differ
+in insertion, and 4 are buffers from the hold repairs. That is within the
+limit of 85. Before the top's pins were put back at release 1.0's places
+(Floorplan), the same flow left 131, 81 of them on the east
+outputs (run record "Top implemented again", runs 17 and 18).
 The clock tree is counted apart. Of the rest, 109 buffers form the scan
 enable's tree to the sixteen tiles and every scan flop of the top.
 

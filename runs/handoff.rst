@@ -48,7 +48,7 @@ psr_top/psr_top.bumps.tsv       1,660       the top's final stage (copy, 80 bump
 
 The GDS files, the tile's LEF and the tile's SS and FF Liberty have exactly
 the checksums that the two sign-off runs recorded among their inputs. The top
-is built on the tile's views, so we hand those over as they are. The top's
+is built on the tile's views, so those are handed over as they are. The top's
 LEF and Liberty come from the same abstract script, run on the routed top
 with its extraction. Its LEF blocks M1 to M9 over the whole outline, and its
 supply pins are the pieces of M9 strap under the bumps. Its Liberty has both
@@ -77,7 +77,7 @@ and hold at SS, then at FF, ps, flow's SPEF)::
     psr_top  shift  418.62 24.60 530.41 7.43
 
 Sign-off picks its reference register in a session of one corner, so its pick
-can differ from ours by a register. When we wrote a wrong pick into a trial
+can differ from the script's by a register. When a wrong pick was written into a trial
 copy of the script, the comparison failed (hold at SS went from 9.01 to
 4.64 ps).
 
@@ -86,7 +86,7 @@ Parasitics
 
 The platform's extraction rules hold a single model, and sign-off extracts
 with it for every corner too. Its SS, FF and TT files of each level are
-identical, and so are our SS and FF files. Our extraction is byte for byte
+identical, and so are the project's SS and FF files. The project's extraction is byte for byte
 the final stage's own SPEF. ``scripts/spef_compare.py`` set it against
 sign-off's SS file of the same layout:
 
@@ -124,7 +124,7 @@ at SS reads 18.4 ps, against 24.8 ps at sign-off, and the top's reads 21.4 ps,
 against 46.4 ps. Hold at FF reads 4.7 ps against 5.4 ps for the tile, and
 7.4 ps against 5.5 ps for the top. The hand-off SPEF is therefore somewhat
 pessimistic for setup, and it is not the parasitics that sign-off judged. The top's SPEF has one
-net more than sign-off's, which we did not trace.
+net more than sign-off's, which was not traced.
 
 Tile port arcs against flat timing
 ----------------------------------
@@ -162,13 +162,13 @@ by under 1 ps on ``acc_data`` setup and the early ``result`` path. The likely
 causes lie in how a model works. It gives each pin a single load, where flat
 timing sees the tile's own wire behind the pin as distributed RC, and it
 reads its tables at the arriving slew by interpolating between index points.
-We did not split the difference between these causes. The derates are not
+The difference was not split between these causes. The derates are not
 applied twice, since a second 5% on the 389.5 ps clock to output arc would
 show as about 19 ps.
 
 Reading the tile SPEF into the flat design gives 37 warnings that several
 entries of one net are summed. Sign-off's tile SPEF gives the same 37, so
-they come from the flat reading and not from our extraction.
+they come from the flat reading and not from the project's extraction.
 
 Checks
 ------

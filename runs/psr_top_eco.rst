@@ -12,15 +12,15 @@ nets whose pins changed and routes them incrementally. Up to three rounds are
 run while the extracted result still fails. The final stage reads
 ``5_1_eco.odb``.
 
-To show that the stage clears a real violation, we built a routed top with
-one repair left out and ran the stage on it. This record covers that run and
+To show that the stage clears a real violation, a routed top was built with
+one repair left out and the stage was run on it. This record covers that run and
 the run of the committed flow through the new stage.
 
 How the test database was built
 -------------------------------
 
-The test top is not the committed flow's. We started from the top's
-``4_global_route.odb`` of the signed-off layout and ran a scratch copy of
+The test top is not the committed flow's. It was built from the top's
+``4_global_route.odb`` of the signed-off layout by a scratch copy of
 ``flow/psr_top/detail_route.tcl`` from which the routed repair of setup,
 hold and limits at its end was taken out. The build went to a folder of its
 own (``FLOW_BUILD=build/eco_demo/psr_top``, with the tile views of
@@ -86,7 +86,7 @@ whose report counts were forced to zero, it stopped there on this database
 with "slack below 0 but no violating endpoint found in the report" and wrote
 no ``5_1_eco.odb``.
 
-We also ran the sign-off command's timing group on the test top before and
+The sign-off command's timing group also ran on the test top before and
 after the stage, each time from an uncommitted copy of
 ``signoff/psr_top.toml`` whose ``def`` and ``gds`` point at a test folder
 (``signoff run ... --only timing -j 4``, about 11 minutes each). The layout

@@ -43,14 +43,14 @@ repairs added about 950 more hold buffers, most of them at the west port
 inputs, whose worst hold before repair at global routing went from -52.1 to
 -63.2 ps at FF. The trees below the taps of tile columns 0, 1 and 7 came out
 8 to 14 ps longer at their latest sink (tap 0 from 246.3 to 258.3 ps), and
-the gated west port registers sit there. We tried two variants to find the
+the gated west port registers sit there. Two variants were tried to find the
 cause. With each spare flop on the clock net of its nearest register instead
 of ``clk`` the final top had 24,967 cells, and with the spares created just
 before legalization instead of after the stitch it had 25,107. So the
 increase does not come from how the flops are clocked or where in the stage
 the spares enter. It follows from the small changes that the 154 cells make
 to legalization and to the trees, to which the port hold repair is sensitive.
-We kept the first form, which has the best setup (+58.9 ps against +57.6 and
+The first form was kept, which has the best setup (+58.9 ps against +57.6 and
 +30.8 ps).
 
 Checks on the top with spares, all passing:

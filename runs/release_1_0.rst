@@ -124,9 +124,14 @@ figure                              psr_tile           psr_top
 die area (goal)                     3,596.2 um2        93,198.4 um2
                                     (at most 3,597)    (at most 93,199)
 setup at SS, hold at FF             +24.8, +5.4 ps     +32.7, +6.5 ps
-flat setup at SS, hold at FF        +24.5, +6.5 ps (16 tiles and the top)
-stall, worst over 16 tiles          +328.8 ps setup (``g_tile[14]``), +145.8 ps hold (``g_tile[5]``)
-clock insertion, skew (SS, flat)    467.6 ps, 36.7 ps over 48,308 flops
+flat setup at SS, hold at FF        --                 +24.5, +6.5 ps (16
+                                                       tiles and the top)
+stall, worst over 16 tiles          --                 +328.8 ps setup
+                                                       (``g_tile[14]``),
+                                                       +145.8 ps hold
+                                                       (``g_tile[5]``)
+clock insertion, skew (SS, flat)    --                 467.6 ps, 36.7 ps
+                                                       over 48,308 flops
 static drop, VDD and VSS            0.26%, 0.29%       1.04%, 1.06%
 power (workload run, TT)            6.918 mW           299.1 mW
 placed cells                        12,506             22,996

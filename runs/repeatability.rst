@@ -3,7 +3,7 @@ Repeatability of the layouts and of the tile's power
 
 The tile's power figure was recorded as 6.235 mW at commit b2deb5d and as
 6.918 mW at commit 0c2323b, on a tile layout whose cells, wire length and
-slacks had not moved. We looked for the cause in three places: the flow, the
+slacks had not moved. The cause was looked for in three places: the flow, the
 workload's activity, and the inputs that lie outside the repository.
 
 The flow
@@ -37,12 +37,12 @@ The tile's power comes from the top's testbench (run ``workload``), read at
 tile instance 0 between 229 ns and 3,058 ns. Between the two records the
 testbench gained a new case in run ``fp`` and the top's RTL joined the tile
 scan chains, which connects each tile's ``scan_in`` to a neighbour's
-``scan_out``. We ran the power check alone on the same tile layout with the
+``scan_out``. The power check was run alone on the same tile layout with the
 testbench and RTL of both commits:
 
 ========================================== ==============================
-run (``signoff run signoff/psr_tile.toml   tile power
---only power``)
+run (``signoff run signoff/psr_tile.toml`` tile power
+``--only power``)
 ========================================== ==============================
 recorded at b2deb5d                        6.235 mW
 b2deb5d's testbench and RTL, today         6.913 mW

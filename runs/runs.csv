@@ -15,3 +15,5 @@ release_b328e4c,"psr_tile, psr_top and the ECO psr_top_order_rows","make signoff
 top_spares,psr_top,"final layout (flow extraction; sign-off equiv, constrained, structure, placement, electrical, slack, lvs, power only: PASS)",58.9,0,8.0 (FF),3 tracks at global route (as without spares),0 (router),65053.5,psr_top_spares.rst
 top_rework,psr_top,"final layouts of 17 flow runs (flow extraction; partial sign-off on five)",29.5 (run 17),0,5.0 (FF; run 17),0,0 (router),64719.6,psr_top_rework.rst
 top_pins,psr_top,"final layout with release 1.0's pins (run 18; whole sign-off in the working build: PASS)",38.9 (sign-off),0,4.5 (sign-off FF),0,0 (router),64688.0,psr_top_rework.rst
+release_47da720,psr_tile and psr_top,"make signoff, signoff run --release and make handoff from a clean checkout (PASS, but the top's LEF was not release 1.0's: 2,205 pins moved; not the release)",37.1 (top),0,4.9 (top FF),0,0,--,release_1_2.rst
+release_d4f8cf7,psr_tile and psr_top,"make signoff, signoff run --release and make handoff from a clean checkout (PASS; top LEF and bump list equal to release 1.0's)",38.9 (top),0,4.5 (top FF; flat +4.5),0,0,--,release_1_2.rst
