@@ -116,9 +116,10 @@ offset      name             access  reset    fields
 0x04        CHAIN            RW      0x3      [0] FIRST, [1] LAST
 0x08        STATUS           RO      --       [0] CORE_RESET, [1] RUNNING, [2] IDLE,
                                               [3] ORDER, [4] OVERFLOW,
-                                              [5] WEST_UNEXPECTED, [6] CREDIT
+                                              [5] WEST_UNEXPECTED, [6] CREDIT,
+                                              [7] WEST_ORDER (1.3)
 0x0C        PARAMS           RO      const    [7:0] BYPASS_DEPTH, [15:8] LINK_ENTRIES,
-                                              [23:16] LINK_LOOP
+                                              [23:16] LINK_LOOP, [31:24] REVISION (1.3)
 0x10        SLICES0          RW      0x1      [9:0] K slices of slot 0, 1 to 512
 0x14        SLICES1          RW      0x1      [9:0] K slices of slot 1
 0x18        SLICES2          RW      0x1      [9:0] K slices of slot 2
@@ -130,14 +131,26 @@ offset      name             access  reset    fields
 0x30        ORDER_COUNT      RO      0x0      [31:0]
 =========== ================ ======= ======== ==========================================
 
-Bits not listed are reserved, read as 0 and must be written as 0.
+Bits not listed are reserved, read as 0 and must be written as 0. A field
+marked (1.3) appears in release 1.3, and in releases 1.0 to 1.2 its bits are
+reserved.
 
 ``STATUS.CORE_RESET`` is the core reset as seen in ``hclk``. ``RUNNING`` is
-the core's captured enable. ``IDLE`` is 1 when no row is in P0 to R. The four
-error bits are the sticky errors of the specification (Errors and counters),
-cleared by a core reset and at each configuration capture. The counters are
-described there as well. ``PARAMS`` reads 0x00061610 with the chosen sizes (``BYPASS_DEPTH`` 16,
-``LINK_ENTRIES`` 22, ``LINK_LOOP`` 6).
+the core's captured enable. ``IDLE`` is 1 when no row is in P0 to R. The
+error bits ``ORDER``, ``OVERFLOW``, ``WEST_UNEXPECTED`` and ``CREDIT`` are the
+sticky errors of the specification (Errors and counters), where the counters
+are described as well. ``WEST_ORDER`` is a sticky error too. It is set by a
+row whose west tag is wrong while its local tag is right, at the edge where
+that row steps ``ORDER_COUNT``. ``ORDER`` is set by wrong tags on either
+port, so ``WEST_ORDER`` tells whether the upstream cluster sent a row out of
+order. Every sticky error is cleared by a core reset and at each
+configuration capture, and an error that arrives at the capture edge itself
+is kept.
+
+``PARAMS`` reads 0x03061610 in release 1.3 with the chosen sizes
+(``REVISION`` 3, ``LINK_LOOP`` 6, ``LINK_ENTRIES`` 22, ``BYPASS_DEPTH`` 16).
+``REVISION`` is the minor number of the release, so releases 1.0 to 1.2 read
+0x00061610.
 
 Where requests meet
 -------------------
@@ -171,8 +184,10 @@ a counter read while the counter steps          the read returns the count as of
                                                 0x00000001
 an SRAM read and write of one word in a cycle   cannot happen: slice ``k+1`` of a row
                                                 comes at least 32 rows after slice ``k``
-a row with a wrong local tag and a wrong west   ``ORDER`` set, ``ORDER_COUNT`` steps by one
-tag                                             (by two in release 1.0)
+a row with a wrong local tag and a wrong west   ``ORDER`` set and ``WEST_ORDER`` left at 0,
+tag                                             because the local error is counted first.
+                                                ``ORDER_COUNT`` steps by one (by two in
+                                                release 1.0)
 a row with a wrong local tag leaves P0 while    ``ORDER_COUNT`` steps by two at that edge,
 another row pops a wrong west tag               one for each row
 =============================================== ==========================================
