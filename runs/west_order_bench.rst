@@ -110,6 +110,11 @@ This record covers the bench, coverage and mutants alone. Not run on the
 patch: gate-level simulation, synthesis of the patched copy
 (``make eco-synth``), so the names in ``eco/west_order.registers`` were not
 checked against a synthesized register record, equivalence, the ECO's layout
-and the rest of its sign-off, the four-state run of the patched bench, and
-``make eco-xcheck``. The bench ran at the package's ``BYPASS_DEPTH`` of 16
+and the rest of its sign-off, and ``make eco-xcheck``.
+
+Outside the sign-off command, the twelve runs of the patched copy were also
+run in the project's four-state simulator (see ``tools/``), with the file
+list of the copy's ``design.json`` and the two models of ``tb/models``. All
+twelve passed, ``west_order`` with 20,270 checks in 4,010 core cycles (two
+checks and one cycle more than in the two-state runs, as in every run). The bench ran at the package's ``BYPASS_DEPTH`` of 16
 only.
