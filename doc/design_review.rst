@@ -22,9 +22,9 @@ documentation.
        cycles after it is spent, so two clusters with one slice run at 8/10
        of a row a cycle.
      - serious
-     - Store of ``BYPASS_DEPTH + LINK_LOOP`` entries with one credit each,
-       the loop derived edge by edge (6 cycles), entries freed as the row
-       leaves P1.
+     - We size the store at ``BYPASS_DEPTH + LINK_LOOP`` entries with one
+       credit each, derive the loop edge by edge (6 cycles) and free entries
+       as the row leaves P1.
      - ``test=workload`` (rate 100 with one slice and west rows leading by
        ``BYPASS_DEPTH``), link model
    * - R2
@@ -52,7 +52,7 @@ documentation.
      - In reset ``stall_q`` is 1, so clock gates are shut, gated registers
        with synchronous reset never reset, and valid bits start unknown.
      - serious
-     - Every clock gate is held open during reset.
+     - We hold every clock gate open during reset.
      - four-state simulation after reset, gate-level runs from random starts
    * - R6
      - A stall with a row in A3 re-reads SRAM with the A2 address, so the
@@ -107,7 +107,8 @@ documentation.
      - Two upright SRAMs side by side need 16.7 um of an 11 um channel, and
        an east column's bank faces away from its tile.
      - serious
-     - Banks of one row stacked, east-column banks MY, channels about 14 um.
+     - We stack the banks of one row, place east-column banks MY and plan
+       channels of about 14 um.
      - floorplan check in CI (macro orientation, pin sides, channel widths)
    * - R14
      - The cell limits of 50,000 and 30,000 admit three times the
@@ -120,7 +121,7 @@ documentation.
      - Tile power pins on M6 and top straps on M8 are both horizontal, so
        they meet only by chance.
      - minor
-     - The top joins each tile through M7 straps.
+     - We join each tile to the top through M7 straps.
      - grid and drop checks at both levels
    * - S1
      - Enable low was a stall condition, so accepted rows froze in the
@@ -268,8 +269,8 @@ below. The last column names where the answer stands.
    * - C12
      - ``PARAMS`` is unchanged, so software cannot tell release 1.0 from 1.1.
      - note
-     - Left as it is, because the change keeps every other register value.
-       The integration notes say how to tell them apart.
+     - We leave it as it is, because the change keeps every other register
+       value. The integration notes say how to tell them apart.
      - integration notes
 
 Release 1.2: the top implemented again
@@ -297,9 +298,9 @@ carried out, and the release run found a sixth (P6).
        port registers are most of the top's registers and the mean arrival
        moves with them.
      - must fix
-     - The port registers' clocks are not moved. Each port path is padded
-       with one of the kit's delay cells, sized to its need at FF, and a
-       port buffer on a short net may become a delay cell too. The clock
+     - We leave the port registers' clocks where they are. Each port path
+       is padded with one of the kit's delay cells, sized to its need at FF,
+       and a port buffer on a short net may become a delay cell too. The clock
        structure of the port registers is release 1.1's.
      - specification, Buffers added by the layout; buffer classes of the
        release run (run record: Release 1.2)
@@ -326,8 +327,8 @@ carried out, and the release run found a sixth (P6).
        and a place in the chain rule, or the chain check fails or passes
        for the wrong reason.
      - must fix
-     - Spare flops join ``clk`` before the clock tree stage, which hangs them
-       on a leaf. Whether they sit on a chain is stated in the
+     - We join spare flops to ``clk`` before the clock tree stage, which hangs
+       them on a leaf. Whether they sit on a chain is stated in the
        specification (Spare cells), and the chain check follows that rule.
      - specification, Spare cells; ``make scan-shift``
    * - P5

@@ -75,10 +75,9 @@ SS and 252.3 ps at FF in the same report. The systolic array and the
 neighbouring clusters balance their trees to that arrival, which is why
 every flop's insertion must stay within the cap of 595 ps.
 
-The SRAM banks are clocked ahead of the flops on purpose. At FF the banks
-lead the flops' mean arrival by 36 to 47 ps, and at SS by 41 to 74 ps,
-depending on their place along the spine. Each bank's figures are in the
-same report.
+We clock the SRAM banks ahead of the flops on purpose. At FF the banks lead
+the flops' mean arrival by 36 to 47 ps, and at SS by 41 to 74 ps, depending on
+their place along the spine. Each bank's figures are in the same report.
 
 The reset path to loc_ready
 ---------------------------
@@ -90,12 +89,12 @@ combinational arc that a timing model of ``psr_top`` must carry. After the
 release ``loc_ready`` stays low until the fourth ``clk`` edge, so only the
 asserting edge of ``rst_n`` passes through the arc.
 
-The block's constraints bound every path from ``rst_n`` to 1,000 ps with
-``set_max_delay -ignore_clock_latency`` and take away its hold check. With
-the output budget of 350 ps on ``loc_ready``, the arc must fit in 650 ps. On
-the final layouts of release 1.2 it takes 276.0 ps at SS from the ``rst_n``
-pin to the ``loc_ready`` pin, leaving +374.0 ps (flat timing of mode func at
-SS, ``make reports REPORT_LAYOUT=final``, run record "Release 1.2"), against
+Our constraints bound every path from ``rst_n`` to 1,000 ps with
+``set_max_delay -ignore_clock_latency`` and take away its hold check. With the
+output budget of 350 ps on ``loc_ready``, the arc must fit in 650 ps. On the
+final layouts of release 1.2 it takes 276.0 ps at SS from the ``rst_n`` pin to
+the ``loc_ready`` pin, leaving +374.0 ps (flat timing of mode func at SS,
+``make reports REPORT_LAYOUT=final``, run record "Release 1.2"), against
 274.7 ps in release 1.1.
 
 At the cluster, the path runs from the source of ``rst_n`` through the arc to
@@ -136,11 +135,11 @@ clock arrival, and that an output may change right after it too. Each side's
 sign-off covers its own hold against such a change. Across a link, hold is
 then met when the wire delay between the two clusters is at least the amount
 by which the receiver's mean arrival lags the sender's, so clusters balanced
-to the same insertion need no added delay. For setup, each cluster keeps to
+to the same insertion need no added delay. For setup, we keep each cluster to
 450 ps of the 1 ns cycle on a link, so at least 100 ps remains for the wire
-between them and the difference of their mean arrivals. The registers on
-port paths spread 22.8 ps about the mean arrival at SS (run record: First
-routed top and its sign-off).
+between them and the difference of their mean arrivals. The registers on port
+paths spread 22.8 ps about the mean arrival at SS (run record: First routed
+top and its sign-off).
 
 Pins
 ----
@@ -162,22 +161,21 @@ Power and bumps
 ---------------
 
 The fabric has one supply, ``VDD`` at 0.7 V nominal, and ground ``VSS``. The
-top's grid carries both on M8 and M9 straps 1.6 um wide at a 7.2 um pitch,
-M9 running north to south, and reaches each tile through M7 straps that cross
-the tile's M6 power pins. The supply is taken from 80 bumps on a square grid
-of 32.4 um, 10 columns by 8 rows centred in the die, with ``VDD`` and
-``VSS`` alternating along each row and from row to row. Each bump has a pad
-of 16 um and sits centred on an M9 strap of its own net, so it joins every
-strap of that net under its pad. The flow writes the bumps' centres to
-``bumps.tsv`` beside the final GDS (net, x and y in um from the die's lower
-left corner), which is the list the package must match.
+top's grid carries both on M8 and M9 straps 1.6 um wide at a 7.2 um pitch, M9
+running north to south, and reaches each tile through M7 straps that cross the
+tile's M6 power pins. The supply is taken from 80 bumps on a square grid of
+32.4 um, 10 columns by 8 rows centred in the die, with ``VDD`` and ``VSS``
+alternating along each row and from row to row. Each bump has a pad of 16 um,
+and we centre it on an M9 strap of its own net, so it joins every strap of
+that net under its pad. The flow writes the bumps' centres to ``bumps.tsv``
+beside the final GDS (net, x and y in um from the die's lower left corner),
+which is the list the package must match.
 
-The static drop is shared as 1% of the supply inside a tile and 2% in the
-top, against the specification's 3% per rail. The top's sign-off computes its
-drop with these bumps as the only sources, each feeding its straps at three
-points over the pad's height. Each SRAM bank is counted with 5 mW added to
-the power of its own view, and each tile with the power of its own sign-off
-run.
+We share the static drop as 1% of the supply inside a tile and 2% in the top,
+against the specification's 3% per rail. The top's sign-off computes its drop
+with these bumps as the only sources, each feeding its straps at three points
+over the pad's height. Each SRAM bank is counted with 5 mW added to the power
+of its own view, and each tile with the power of its own sign-off run.
 
 The top's sign-off computes the power of the workload run of the testbench
 (from 229 ns to 3,058 ns of the run) in mode ``func`` at the typical corner,

@@ -79,8 +79,8 @@ taken at an edge where ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are 1
 change nothing; the slave treats SEQ and NONSEQ alike, so ``ahb_trans[0]`` is
 not used. Every transfer must be a word (``ahb_size`` = 2) at an address that
 is a multiple of four. A write takes effect at the edge that ends its data
-phase, so a read in the next transfer returns the new value. Every write has
-one wait state, because two of the refusal rules below look at
+phase, so a read in the next transfer returns the new value. We give every
+write one wait state, because two of the refusal rules below look at
 ``ahb_wdata``, which arrives only in the data phase, and ``ahb_readyout`` is
 driven from a register.
 

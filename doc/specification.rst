@@ -40,11 +40,11 @@ the exact product (1 - 2^-24) x 2^-126. On the subnormal grid this is a tie
 between 0x007FFFFF and 0x00800000, which goes to the even 0x00800000, so the
 result is the smallest normal number. A multiplier that rounds to 24 bits with
 an unbounded exponent would find 1.11...1 x 2^-127 and flush it to zero, which
-is not this block's result. A sum below 2^-126 is always exact on that grid, because
+is not our result. A sum below 2^-126 is always exact on that grid, because
 both operands are multiples of 2^-149, so for adds the rule is a plain flush.
 
-The order is fixed as ``acc + (nbr + s * local)``. An operand that is absent
-(``acc`` in the first slice, ``nbr`` when there is no west row) is -0.0, not
+The order is fixed as ``acc + (nbr + s * local)``. We take an absent operand
+(``acc`` in the first slice, ``nbr`` when there is no west row) as -0.0, not
 +0.0, because ``x + (-0.0)`` equals ``x`` for every ``x`` under round to
 nearest. With +0.0 a product of -0.0 would turn into +0.0.
 
@@ -89,7 +89,7 @@ With ``SLICES[t]`` = 1 the only slice is both first and last, so the row is
 
 So each cluster accumulates its own slices and adds its upstream neighbor's
 finished row once, at its last slice. West rows must arrive in the order of
-this cluster's last-slice local rows. The store is a FIFO and its head is
+this cluster's last-slice local rows. We make the store a FIFO whose head is
 always the row that the next such local row needs. A west row that arrives
 before its local row is parked there.
 
@@ -123,30 +123,31 @@ A row taken by the local port at edge 0 is in P0 after that edge and in the
 east port register after edge 12, and the downstream cluster samples it at
 edge 13. A write-back is done at edge 12. The merge latency is therefore 13
 cycles, within the 14 that the neighbors' credit loops allow. The tile holds
-the arithmetic pipeline, and the top keeps its own copy of the merge tag
-(valid, slot, row, first, last, ``nbr`` select) beside it for the SRAM
-addresses and the east tag, because all sixteen banks share one address.
+the arithmetic pipeline, and we keep a copy of the merge tag (valid, slot,
+row, first, last, ``nbr`` select) in the top beside it for the SRAM addresses
+and the east tag, because all sixteen banks share one address.
 
 The top sends each row into P1 with the index of the store entry that will be
 the head while the row is in P1. That is the read pointer, plus one when the
-row leaving P1 at the same edge reads the current head. The tile holds the
-index one-hot in P1, so that the read of the store as the row leaves P1 starts
-from a local register rather than from a decode across the spine.
+row leaving P1 at the same edge reads the current head. We hold the index
+one-hot in the tile's P1, so that the read of the store as the row leaves P1
+starts from a local register rather than from a decode across the spine.
 
 The SRAM read data is registered at B1. The read is clocked at the edge
 before, so its address is that of the row in A2 while the pipeline advances.
-The read clock is not gated, and during a stall the read address is that of
-the row in A3, so the last stalled edge reads that row's word again and the
-edge that moves the row into B1 registers it. This is safe, because the next write to the same word belongs to
-the next slice of that row, at least 32 rows later.
+We leave the read clock ungated, and during a stall we hold the read address
+at that of the row in A3, so the last stalled edge reads that row's word again
+and the edge that moves the row into B1 registers it. This is safe, because
+the next write to the same word belongs to the next slice of that row, at
+least 32 rows later.
 
 Flow control and the stall
 --------------------------
 
 The register ``stall_q`` in the top holds every pipeline enable in all sixteen
 tiles, and the top's own pipeline registers, on the next edge. It may be
-replicated as equal registers fed by the same logic. Because the register
-adds a cycle, every condition is computed for the rows that will stand in the
+replicated as equal registers fed by the same logic. Because the register adds
+a cycle, we compute every condition for the rows that will stand in the
 guarded stages in the next cycle:
 
 * ``next_p1`` is the row in P1 when ``stall_q`` is 1, else the row in P0.
@@ -160,8 +161,8 @@ guarded stages in the next cycle:
 * The stall is asserted while the core is in reset.
 
 The local port's ready is registered beside the stall and is low when the
-stall will be asserted or when intake is off (see Configuration). The core
-reset also forces ``loc_ready`` low directly, because it asserts
+stall will be asserted or when intake is off (see Configuration). We also let
+the core reset force ``loc_ready`` low directly, because it asserts
 asynchronously and the registered value would otherwise stay high for the
 first reset cycle. A row is taken at an edge where ``loc_valid`` and
 ``loc_ready`` are both high.
@@ -169,8 +170,8 @@ first reset cycle. A row is taken at an edge where ``loc_valid`` and
 The west port register and the bypass store never stall, so a west row is
 always taken while credits allow it. Every one-cycle event (``east_valid``,
 the SRAM write, the credit pulse, counter steps) fires only on an edge where
-the pipeline advances. During reset every clock gate is held open, so that
-the synchronous resets of gated registers take effect.
+the pipeline advances. We hold every clock gate open during reset, so that the
+synchronous resets of gated registers take effect.
 
 The fabric sustains one local row per cycle while west rows lead their local
 rows by no more than ``BYPASS_DEPTH`` rows and east credits are available.
@@ -187,7 +188,7 @@ need entries of their own, so
 
     ``LINK_ENTRIES = BYPASS_DEPTH + LINK_LOOP``
 
-where ``LINK_LOOP`` is the credit round trip in cycles. It is counted from the
+where ``LINK_LOOP`` is the credit round trip in cycles. We count it from the
 edge at which the sender spends a credit to the first edge at which the same
 credit can be spent again, for a west row that arrives just in time:
 
@@ -249,7 +250,7 @@ A cluster that runs with ``FIRST`` set still takes any west row that arrives
 into its store, and then discards the head, one row a cycle, returning its
 credit and setting the sticky ``WEST_UNEXPECTED`` error. The discard applies
 only while the fabric is running with the captured ``FIRST`` (see
-Configuration). While the core-side enable is low, west rows are parked under
+Configuration). While the core-side enable is low, we park west rows under
 normal credits, so that a cluster that is enabled after its upstream neighbor
 keeps the rows that arrive early.
 
@@ -328,7 +329,7 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through a two-flop reset
-synchronizer in the clock that they serve. Every other register uses a
+synchronizer in the clock that they serve. We give every other register a
 synchronous reset or none, because the ASAP7 scan flop has no asynchronous
 reset. Both clocks must run while either reset is asserted.
 
@@ -367,13 +368,13 @@ The minimum lengths are set by what each reset must clear:
   handshake low and drop its acknowledge (three core edges) before the AHB
   side can start a new read.
 
-AHB-Lite releases ``hresetn`` synchronously to ``hclk``. The address-phase
-register of the AHB slave is therefore reset from the ``hresetn`` pin
-directly, as a synchronous reset, and not from the synchronizer's output. A
-transfer whose address phase ends in the first cycle after the release is
-captured. Its data phase is held with ``ahb_readyout`` low until the internal
-reset has ended, and then completed. Without this the first write after a
-reset would be lost, because a slave cannot refuse an address phase.
+AHB-Lite releases ``hresetn`` synchronously to ``hclk``. We therefore reset
+the address-phase register of the AHB slave from the ``hresetn`` pin directly,
+as a synchronous reset, and not from the synchronizer's output. A transfer
+whose address phase ends in the first cycle after the release is captured. Its
+data phase is held with ``ahb_readyout`` low until the internal reset has
+ended, and then completed. Without this the first write after a reset would be
+lost, because a slave cannot refuse an address phase.
 
 Clocks and crossings
 --------------------
@@ -409,9 +410,9 @@ read and a write of the same word in one cycle cannot happen, because slice
 ``k+1`` of a row comes at least 32 rows after slice ``k``. The kit's Liberty
 view is typical only, so sign-off derates it by 10% and every figure that
 rests on it is an estimate. Its read data is 218 ps after the clock, and its
-setup and hold are 50 ps. The kit's model has other port names than the
-macro, so the project keeps its own behavioral model of the real ports, behind
-the wrapper ``psr_sram``.
+setup and hold are 50 ps. The kit's model has other port names than the macro,
+so we keep a behavioral model of the real ports behind the wrapper
+``psr_sram``.
 
 Scan and clock gating
 ---------------------
@@ -428,17 +429,18 @@ on chains of their own, and no chain ends on a synchronizer's first stage.
 The sixteen chains of the top are laid out as follows. Chain 15 holds the
 ``hclk`` registers alone (about 110). The other fifteen hold every ``clk``
 register, about 48,300 with the tiles' 2,786 each. Fifteen chains cannot take
-sixteen tiles whole without one chain of two tiles, twice the mean. Each tile
-therefore has four chains of about 700 flops (``TILE_SCAN_CHAINS``), stitched
-by location inside the tile. The RTL joins the 64 tile chains in tile order,
-west to east: top chain ``c`` starts at tile chain ``64c/15`` (rounded down)
-and runs through the tile chains up to the next chain's start, so chains 3,
-7, 11 and 14 take five tile chains and the others four. Because the joins are
-in the RTL, the equivalence of the final netlist covers every tile's scan
-input. The layout then appends the top's own ``clk`` registers, stitched by
-location, to the eleven chains of four tile chains, and stitches the ``hclk``
-chain. The longest chain is then within about 10% of the mean of 3,220. In
-mode ``shift`` both ``scan_en`` and ``test_mode`` are 1.
+sixteen tiles whole without one chain of two tiles, twice the mean. We
+therefore give each tile four chains of about 700 flops
+(``TILE_SCAN_CHAINS``), stitched by location inside the tile. The RTL joins
+the 64 tile chains in tile order, west to east: top chain ``c`` starts at tile
+chain ``64c/15`` (rounded down) and runs through the tile chains up to the
+next chain's start, so chains 3, 7, 11 and 14 take five tile chains and the
+others four. Because we make the joins in the RTL, the equivalence of the
+final netlist covers every tile's scan input. The layout then appends the
+top's own ``clk`` registers, stitched by location, to the eleven chains of
+four tile chains, and stitches the ``hclk`` chain. The longest chain is then
+within about 10% of the mean of 3,220. In mode ``shift`` both ``scan_en`` and
+``test_mode`` are 1.
 
 The release 1.1 ECO adds one ``clk`` scan flop (``p1_order``) to the top. It
 is stitched into chain 6 just ahead of its nearest ``clk`` register, so that
@@ -455,11 +457,10 @@ allowed from 4 to 16, and set from the first synthesis to come nearest 25,000
 cells per tile. A trial synthesis of the tile at depth 8 gave about 11,000
 cells, 2,254 of them registers. Each entry of depth adds 64 flops and a share
 of the read select in every tile, about 100 cells, so even the largest depth
-stays far below 25,000. ``BYPASS_DEPTH`` is therefore set to 16, the nearest
-allowed value, which also gives the most room for west rows that lead, and
-the planned tile size is corrected to the measured count instead of padding the
-tile. The figures of the flow's own synthesis are recorded in the run
-records.
+stays far below 25,000. We therefore set ``BYPASS_DEPTH`` to 16, the nearest
+allowed value, which also gives the most room for west rows that lead, and we
+correct the planned tile size to the measured count instead of padding the
+tile. The figures of the flow's own synthesis are recorded in the run records.
 
 RTL freeze
 ----------
@@ -510,14 +511,13 @@ column of 32 bits in order below its quarter of a tile column, the local
 port's scale, tag and handshake below the middle channel, the west and east
 links on the spine's edges, AHB, resets and scan over the two middle tile
 columns of the north edge, and both clocks in the middle of the north edge.
-That assignment follows the synthesized netlist, so from release 1.2 the
-floorplan places each signal pin as a list gives it, taken from release
-1.0's routed top, and the placed top's floorplan check fails on any pin
-that differs from the list.
+That assignment follows the synthesized netlist, so from release 1.2 we place
+each signal pin as a list gives it, taken from release 1.0's routed top, and
+the placed top's floorplan check fails on any pin that differs from the list.
 
 The tile's SRAM pins lie level with the bank against the spine, so the read
-data of the east column's bank, which stands just beyond it, runs about
-35 um along the channel to its tile. The channel width counts those wires.
+data of the east column's bank, which stands just beyond it, runs about 35 um
+along the channel to its tile. We count those wires in the channel width.
 
 The tile's outline of 35.424 x 101.52 um was sized from its placed cell
 area at 60% utilization, and its final layout holds 2,098.6 um2 of cells
@@ -539,11 +539,11 @@ plain channels               4.3 um at the sides, 8.6 um in the middle
 The bank channels are narrower than the 14 um of the first estimate, because
 226 nets turn into the tiles there, not 292.
 
-Tiles route on M1 to M6 with power pins on M6. The top routes signals on M1
-to M7 and keeps M8 and M9 for its power mesh. M6 and M8 are both horizontal,
-so the top joins each tile through M7 straps, counted against the M7 tracks of
-the local port and the north-edge signals over the tiles. The static drop
-limit of 3% per rail is shared as 1% for the tile and 2% for the top, with
+Tiles route on M1 to M6 with power pins on M6. The top routes signals on M1 to
+M7 and keeps M8 and M9 for its power mesh. M6 and M8 are both horizontal, so
+we join each tile to the top through M7 straps, counted against the M7 tracks
+of the local port and the north-edge signals over the tiles. We share the
+static drop limit of 3% per rail as 1% for the tile and 2% for the top, with
 5 mW for each SRAM.
 
 Clock tree
@@ -553,27 +553,27 @@ Clock tree
 channel to the spine and spreads along it, with one tap for each tile column
 pair that drives both tiles' clock pins, the spine registers there and the
 SRAMs. The insertion budget is 250 ps inside a tile and about 300 ps in the
-top, within the cap of 595 ps. The top's own registers are balanced to the
+top, within the cap of 595 ps. We balance the top's own registers to the
 tiles' mean arrival, so that skew is within 100 ps over every flop of every
 instance.
 
-The SRAM banks are clocked 40 ps ahead of the top's registers, measured as
-the mean arrival at the fast corner. Every bank input needs 50 ps of hold
-after its clock at every corner, and its read data leaves 218 ps after it.
-The inputs come from spine registers and, for the write data, from the
-tiles' result registers, both launched about on the registers' mean. With
-the bank's clock 40 ps early, a path into a bank meets hold once its own
-clock-to-output and wire reach 10 ps instead of 50 ps, so hold repair at the
-1,280 timed bank inputs (80 a bank) stays small. The read
-data gains the same 40 ps on its way into the tile's ``acc_data``, and the
-writes lose it, which their budget covers (a tile's ``result`` has 500 ps to
-the bank or the east register). The offset is made by a chain of small
-buffers per tile column between the column's tap and the banks, lengthened
-one buffer at a time until the banks' mean arrival at the fast corner reaches
-the registers' mean less 40 ps. Because the chain grows by whole buffers, the
-banks of release 1.0 lead the mean arrival at every flop by 37 to 58 ps at
-the fast corner, and by 42 to 94 ps at the slow one, which the write paths
-also cover (report "Clock insertion and skew").
+We clock the SRAM banks 40 ps ahead of the top's registers, measured as the
+mean arrival at the fast corner. Every bank input needs 50 ps of hold after
+its clock at every corner, and its read data leaves 218 ps after it. The
+inputs come from spine registers and, for the write data, from the tiles'
+result registers, both launched about on the registers' mean. With the bank's
+clock 40 ps early, a path into a bank meets hold once its own clock-to-output
+and wire reach 10 ps instead of 50 ps, so hold repair at the 1,280 timed bank
+inputs (80 a bank) stays small. The read data gains the same 40 ps on its way
+into the tile's ``acc_data``, and the writes lose it, which their budget
+covers (a tile's ``result`` has 500 ps to the bank or the east register). We
+make the offset with a chain of small buffers per tile column between the
+column's tap and the banks, lengthened one buffer at a time until the banks'
+mean arrival at the fast corner reaches the registers' mean less 40 ps.
+Because the chain grows by whole buffers, the banks of release 1.0 lead the
+mean arrival at every flop by 37 to 58 ps at the fast corner, and by 42 to
+94 ps at the slow one, which the write paths also cover (report "Clock
+insertion and skew").
 
 Release 1.2 builds the tree in the same way. The port registers keep their
 place on their gated branches, since moving them earlier would not meet
@@ -588,20 +588,19 @@ Spare cells
 -----------
 
 The top carries spare cells, so that a later change can be made in metal
-alone. They sit in small clusters beside the logic that such a change is
-most likely to touch: the merge control, the registers and counters, and
-the port registers.
+alone. We place them in small clusters beside the logic that such a change is
+most likely to touch: the merge control, the registers and counters, and the
+port registers.
 
-They are sized at 1 to 2% of the top's synthesized cells. Of 9,415 cells that
-is 94 to 188, or 11 to 20 clusters of nine. The places below give 14
-clusters, so the top has 126 spare cells (1.34%) and 28 ties. The merge
-control (388 cells over about 56 um of the spine) takes two clusters, one at
-the mean of each half west and east of its own mean. The registers
-(``u_regs``) and the counters (``u_counters``) take one each. Each tile
-column takes one at the mean of its local port register (``p0_data``, 128
-bits), and the west and east port registers take one each at their own
-means. Every place is found by query on the placed cells, after the first
-global placement and the scan stitch.
+We size them at 1 to 2% of the top's synthesized cells. Of 9,415 cells that is
+94 to 188, or 11 to 20 clusters of nine. The places below give 14 clusters, so
+the top has 126 spare cells (1.34%) and 28 ties. The merge control (388 cells
+over about 56 um of the spine) takes two clusters, one at the mean of each
+half west and east of its own mean. The registers (``u_regs``) and the
+counters (``u_counters``) take one each. Each tile column takes one at the
+mean of its local port register (``p0_data``, 128 bits), and the west and east
+port registers take one each at their own means. Every place is found by query
+on the placed cells, after the first global placement and the scan stitch.
 
 Every cluster holds one cell of each kind below and its own tie-low and
 tie-high cells. The kit has no MUX2, so an AO22 stands in for it, with the
@@ -646,31 +645,31 @@ record "Spare cells in the top". Legalization moves each cell a little, and
 the hand-off list gives every cell's final place (integration notes, Spare
 cells).
 
-The spare flops are on no scan chain. Their D, SI and SE are tied low, so
-each holds a constant and test loses nothing. A change that takes one into
-use rewires it in metal, and were it on a chain, that change would also
-move the chain. Off the chains, the chains and their lengths stay as the
-test patterns were written, and a change that wants its new flop scanned
-stitches it in, as release 1.1 did with ``p1_order``. The floorplan check
-and the scan shift simulation fail on a spare flop found on a chain, or
-with its SE not tied low.
+We keep the spare flops off the scan chains. Their D, SI and SE are tied low,
+so each holds a constant and test loses nothing. A change that takes one into
+use rewires it in metal, and were it on a chain, that change would also move
+the chain. Off the chains, the chains and their lengths stay as the test
+patterns were written, and a change that wants its new flop scanned stitches
+it in, as release 1.1 did with ``p1_order``. The floorplan check and the scan
+shift simulation fail on a spare flop found on a chain, or with its SE not
+tied low.
 
-Each spare flop is joined to ``clk`` before the clock tree stage, which hangs
-it on the tap of its region like any other top register, so it gets a leaf
-of the tree and is counted in the clock reports. In the six outer regions,
-where no other ungated top register stands, that leaf drives the spare flop
-alone. The logic cells and the ties are held (dont_touch) against repair.
-The flops are not, because the tree builder refuses to connect a held flop.
-No repair changes them anyway, since scan flops are on the don't-use list
-and a spare flop starts and ends no timed path.
+We join each spare flop to ``clk`` before the clock tree stage, which hangs it
+on the tap of its region like any other top register, so it gets a leaf of the
+tree and is counted in the clock reports. In the six outer regions, where no
+other ungated top register stands, that leaf drives the spare flop alone. The
+logic cells and the ties are held (dont_touch) against repair. The flops are
+not, because the tree builder refuses to connect a held flop. No repair
+changes them anyway, since scan flops are on the don't-use list and a spare
+flop starts and ends no timed path.
 
 Timing budgets
 --------------
 
-The port budgets of the top are the specification's (350 ps on the local
-port, 550 ps on west and east, 800 ps on AHB-Lite, each against the mean clock
-arrival, with a ``BUFx2_ASAP7_75t_L`` driver and 5 fF on every port). The
-tile's budgets follow from the top's paths into and out of it:
+The port budgets of the top are the specification's (350 ps on the local port,
+550 ps on west and east, 800 ps on AHB-Lite, each against the mean clock
+arrival, with a ``BUFx2_ASAP7_75t_L`` driver and 5 fF on every port). We
+derive the tile's budgets from the top's paths into and out of it:
 
 =========================== ============= =====================================
 tile port                   budget        reason
@@ -705,13 +704,12 @@ Repeaters
 ^^^^^^^^^
 
 The repeaters need a spacing that the slew limit sets. An unbuffered M4 wire
-(20.3 ohm and 0.189 fF per um in the kit's wire values), driven by a
-``BUFx2`` into another, reaches the limit of 320 ps at SS at about 150 um; on
-M6 it is 184 um. The estimate takes the driver's table slew, with the limit as its input
-slew, and add 2.2 times the wire's Elmore delay. The budgets bind later. The
-tightest is the 420 ps that a west or east port path keeps after its 550 ps
-and the 30 ps of uncertainty, and such a wire would use it up only at about
-330 um.
+(20.3 ohm and 0.189 fF per um in the kit's wire values), driven by a ``BUFx2``
+into another, reaches the limit of 320 ps at SS at about 150 um; on M6 it is
+184 um. We take the driver's table slew, with the limit as its input slew, and
+add 2.2 times the wire's Elmore delay. The budgets bind later. The tightest is
+the 420 ps that a west or east port path keeps after its 550 ps and the 30 ps
+of uncertainty, and such a wire would use it up only at about 330 um.
 
 A west bit is registered in the spine and runs east along it to its tile, at
 most the die's width of 353 um. The east bus runs the same way from each
@@ -726,13 +724,13 @@ Release 1.1 had 4,368 repeaters, about 1,000 more than that. Two causes were
 found. The estimates before routing took the kit's mean wire of all layers,
 with 1.6 times M4's resistance, and setup repair before routing sized every
 cell and then buffered for slack that paths already had (1,000 to 1,900
-buffers on placement estimates, with four failing ends). The layout now
-estimates wires on M4 along the spine and M5 across it, where the buses are
-planned, cuts no wire longer than 150 um, and lets setup repair before
-routing size and swap cells only. Repair on global routes may still buffer
-where a path needs it. Release 1.2 has 3,201 repeaters, which is within 200
-of the estimate above. No slew, capacitance or fanout limit is broken at
-sign-off. Note that nothing in the flow or in sign-off analyzes crosstalk.
+buffers on placement estimates, with four failing ends). We now estimate wires
+on M4 along the spine and M5 across it, where the buses are planned, cut no
+wire longer than 150 um, and let setup repair before routing size and swap
+cells only. Repair on global routes may still buffer where a path needs it.
+Release 1.2 has 3,201 repeaters, which is within 200 of the estimate above. No
+slew, capacitance or fanout limit is broken at sign-off. Note that nothing in
+the flow or in sign-off analyzes crosstalk.
 
 Hold at the ports
 ^^^^^^^^^^^^^^^^^
@@ -755,32 +753,31 @@ bit              corner need (ps) need, no derate pad (ps) slack (ps)
 ``loc_data[5]``  SS     57.2      12.1            93.4     +36.2
 ================ ====== ========= =============== ======== ==========
 
-The need is the required time less the port's arrival, and the pad is what
-the path takes from the port to its register, port buffer and wire included.
-Delay cells are slower at SS, so FF binds. A port buffer (``BUFx2``) gives
-about 12 ps at FF, and a west bit with its register on the mean would still
-need about 42 ps. Moving the port registers' clocks earlier helps only by
-half, because they are most of the top's registers and the mean moves with
-them, and beyond the sign-off's window of 30 ps about the mean it would need
-an offset for most of the registers that the window exists for. So the
-clocks stay as they are and the paths are padded.
+The need is the required time less the port's arrival, and the pad is what the
+path takes from the port to its register, port buffer and wire included. Delay
+cells are slower at SS, so FF binds. A port buffer (``BUFx2``) gives about
+12 ps at FF, and a west bit with its register on the mean would still need
+about 42 ps. Moving the port registers' clocks earlier helps only by half,
+because they are most of the top's registers and the mean moves with them, and
+beyond the sign-off's window of 30 ps about the mean it would need an offset
+for most of the registers that the window exists for. So we leave the clocks
+as they are and pad the paths.
 
-The platform bars the kit's delay cells (``HB1xp67`` to ``HB4xp67``), and
-hold repair strings ``BUFx2`` of about 12 ps each, four on a west bit. The
-layout frees the delay cells for its own padding alone
-(``flow/psr_top/port_hold.tcl``). Each port path under 10 ps at either
-corner gets one delay cell, the smallest whose delay at FF covers the need,
-in front of its register (or of an output's buffer), and the next larger one
-while the path still misses. A port buffer whose wires are short (20 um)
-becomes the delay cell itself where that covers the need, which serves the
-east outputs with no cell added (60 of them) and 181 west inputs. The
-padding runs at the clock tree stage, ahead of setup repair, whose own hold
-passes would pad the same paths with buffers, and again on global routes.
-Padding cells are then kept from later repairs. Scan paths that miss get
-one delay cell each as well. The remaining misses go to the hold repairs on
-global routes and on extracted wires, which keep 5 ps. Sign-off's worst hold
-at FF came out 0.6 to 3.5 ps under the flow's own on four layouts of this
-flow, so 5 ps covers that gap.
+The platform bars the kit's delay cells (``HB1xp67`` to ``HB4xp67``), and hold
+repair strings ``BUFx2`` of about 12 ps each, four on a west bit. The layout
+frees the delay cells for its own padding alone
+(``flow/psr_top/port_hold.tcl``). Each port path under 10 ps at either corner
+gets one delay cell, the smallest whose delay at FF covers the need, in front
+of its register (or of an output's buffer), and the next larger one while the
+path still misses. A port buffer whose wires are short (20 um) becomes the
+delay cell itself where that covers the need, which serves the east outputs
+with no cell added (60 of them) and 181 west inputs. We run the padding at the
+clock tree stage, ahead of setup repair, whose own hold passes would pad the
+same paths with buffers, and again on global routes. Padding cells are then
+kept from later repairs. Scan paths that miss get one delay cell each as well.
+The remaining misses go to the hold repairs on global routes and on extracted
+wires, which keep 5 ps. Sign-off's worst hold at FF came out 0.6 to 3.5 ps
+under the flow's own on four layouts of this flow, so 5 ps covers that gap.
 
 In release 1.2, 1,925 delay cells pad the input ports and 142 buffers from
 the hold repairs add to them, 2,067 in all against 5,331 in release 1.1. The
