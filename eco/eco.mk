@@ -1,16 +1,20 @@
-# A functional ECO on the released routed top, named by ECO (make eco-final ECO=name)
+# A functional ECO on the released top, named by ECO (make eco-final ECO=name)
 # A change after release is a patch, eco/$(ECO).patch, to the sources (RTL,
 # model, case generator, bench), applied to a copy under build/, so that the
 # release's own sources and layouts stay as they are. It also needs:
 #   eco/$(ECO).registers         registers whose next state the patch changes,
 #                                by their RTL names, one per line
-#   flow/$(TOP)/eco_$(ECO).tcl   the edits script of the flow's ECO stage
 #   signoff/$(TOP)_$(ECO).toml   its sign-off configuration, with [frozen]
-# Release 1.1 was made this way (eco/order_rows.patch at its own commit); its
-# patch is in the sources since, so no ECO is set here and the rules below are
-# defined only when one is named.
+# and the layout change in one of two forms:
+#   metal only, on the final layout with its fill: eco/$(ECO).nets (the nets
+#   that the change joins, by query), eco/$(ECO).edits (the spare pins and
+#   their nets), flow/$(TOP)/eco_$(ECO).tcl and eco_$(ECO)_check.tcl
+#   new cells, on the routed layout: flow/$(TOP)/eco_$(ECO).tcl, the edits
+#   script of the flow's ECO stage, which imports the changed cones
+# Release 1.1 was made the second way (eco/order_rows.patch at its own commit),
+# and its patch is in the sources since. Release 1.3 is the first way.
 
-ECO ?=
+ECO ?= west_order
 ifneq ($(ECO),)
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
@@ -56,7 +60,7 @@ $(ECO_SRC)/applied: $(ECO_STAMPS)/src
 	cp -r rtl model tb tests design.json $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_BUILD)/cases.log
-	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/design.json
+	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/design.json
 	touch $@
 
 # Synthesis of the patched RTL with the release's settings
@@ -68,6 +72,66 @@ $(ECO_STAMPS)/synth: $(ECO_SRC)/applied $(ECO_RTL) $(TOP_SDC) $(TOP_SETUP) $(TOP
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_STAMPS)/synth
 	$(call run_eco_stage,synth,$(call eco_env,SS) $(SYNTH_RUN))
 
+ifneq ($(wildcard eco/$(ECO).edits),)
+ECO_METAL := 1
+ECO_START_DEF := $(TOP_BUILD)/final/$(TOP).def
+ECO_SPARES := $(sort $(filter $(TOP_SPARE_PREFIX)%,$(foreach line,$(shell sed -e 's/\#.*//' eco/$(ECO).edits),$(firstword $(subst /, ,$(line))))))
+ECO_HIGHLIGHT := $(ECO_SPARES)
+ECO_AREA := 155 125 195 165
+
+# Nets that the change joins, found by function in the release's final
+# netlist, and the edit list with the nearest copy of each
+.PHONY: eco-nets
+eco-nets: $(ECO_BUILD)/eco/edits.tsv
+
+$(ECO_BUILD)/eco/nets.tsv: $(TOP_BUILD)/final/$(TOP).v $(ECO_START_DEF) eco/$(ECO).nets scripts/eco_nets.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_nets.py --netlist $(TOP_BUILD)/final/$(TOP).v --top $(TOP) \
+		$(foreach kind,AO INVBUF OA SIMPLE,--liberty $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_RVT_SS_nldm_2*.lib.gz)) \
+		--queries eco/$(ECO).nets --def $(ECO_START_DEF) --out $@ > $(ECO_BUILD)/eco/nets.log || { cat $(ECO_BUILD)/eco/nets.log; exit 1; }
+
+$(ECO_BUILD)/eco/edits.tsv: $(ECO_BUILD)/eco/nets.tsv eco/$(ECO).edits scripts/eco_edits.py
+	python3 scripts/eco_edits.py --edits eco/$(ECO).edits --nets $< --def $(ECO_START_DEF) --out $@
+
+$(ECO_BUILD)/views/fakeregfile_128x64_FF.lib: $(TOP_BANK_FF)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The ECO stage: edits and scratch routing, the splice of the new wires into
+# the edited layout, and its checks, which stop on any fault
+eco-layout: $(ECO_BUILD)/5_1_eco.odb
+
+$(ECO_STAMPS)/eco: $(ECO_START_DEF) $(ECO_BUILD)/eco/edits.tsv $(ECO_BUILD)/views/fakeregfile_128x64_FF.lib $(TOP_SDC) $(TOP_SETUP) \
+		$(TOP_MACROS) flow/$(TOP)/eco_$(ECO).tcl flow/$(TOP)/eco_$(ECO)_check.tcl flow/lib/eco_spares.tcl scripts/eco_splice.py \
+		$(wildcard $(FLOW_HOOKS)/metal_eco*.tcl) FORCE
+	$(content_stamp)
+
+$(ECO_BUILD)/5_1_eco.odb: $(ECO_STAMPS)/eco
+	$(call run_eco_stage,eco_route,$(call eco_env,SS) ECO_START_DEF=$(ECO_START_DEF) ECO_EDIT_LIST=$(ECO_BUILD)/eco/edits.tsv \
+		$(PNR_RUN) flow/$(TOP)/eco_$(ECO).tcl)
+	$(call run_eco_stage,eco_splice,python3 scripts/eco_splice.py --edited $(ECO_BUILD)/eco/edited.def \
+		--scratch $(ECO_BUILD)/eco/scratch.def --edits $(ECO_BUILD)/reports/5_1_eco_edits.txt \
+		--branches $(ECO_BUILD)/eco/branches.tsv --out $(ECO_BUILD)/eco/eco.def)
+	$(call run_eco_stage,eco_check,$(call eco_env,SS FF) ECO_EDIT_LIST=$(ECO_BUILD)/eco/edits.tsv \
+		$(PNR_RUN) flow/$(TOP)/eco_$(ECO)_check.tcl)
+
+# Spare cells of the changed top: the used ones off their ties, the rest as
+# the release left them
+.PHONY: eco-check-spares
+eco-check-spares: $(ECO_BUILD)/final/$(TOP).def
+	python3 scripts/spare_cells.py --def $(ECO_BUILD)/final/$(TOP).def --placed $(TOP_BUILD)/2_place.def \
+		--setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef --used eco/$(ECO).edits
+
+# Masks that the change makes again: the layers in which the two GDS files
+# differ must be among the planned ones
+ECO_LAYERS := M1,M2,M3,M4,V1,V2,V3
+
+.PHONY: eco-gds-layers
+eco-gds-layers: $(ECO_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).gds scripts/gds_layers.py
+	python3 scripts/gds_layers.py $(TOP_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).gds \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allowed $(ECO_LAYERS) --out $(ECO_BUILD)/reports/gds_layers.tsv
+
+else
 # Edit list: the changed registers' cones in the new netlist
 eco-cone: $(ECO_BUILD)/eco/cone.tcl
 
@@ -99,6 +163,8 @@ $(ECO_STAMPS)/eco: $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/eco/cone.tcl $(ECO_BUIL
 $(ECO_BUILD)/5_1_eco.odb: $(ECO_STAMPS)/eco
 	$(call run_eco_stage,eco,$(call eco_env,SS FF) ECO_EDITS=flow/$(TOP)/eco_$(ECO).tcl ECO_CONE=$(ECO_BUILD)/eco/cone.tcl \
 		$(PNR_RUN) flow/lib/eco.tcl)
+
+endif
 
 # Fill, final files and GDS, as for the release
 eco-final: $(ECO_BUILD)/final/$(TOP).gds
@@ -173,6 +239,19 @@ $(ECO_HANDOFF)/$(TOP)/$(TOP).bumps.tsv: $(ECO_BUILD)/final/bumps.tsv $(HANDOFF_C
 
 ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/$(TOP)/$(TOP), \
 	.gds .lef .v .lvs.v _SS.spef _FF.spef _SS.lib _FF.lib .func.sdc .shift.sdc .bumps.tsv)
+ECO_HANDOFF_EXTRA := $(TOP)/$(TOP).bumps.tsv
+
+# A metal change's spare list marks each spare used or free
+ifdef ECO_METAL
+ECO_HANDOFF_FILES += $(ECO_HANDOFF)/$(TOP)/$(TOP).spares.tsv
+ECO_HANDOFF_EXTRA += $(TOP)/$(TOP).spares.tsv
+
+$(ECO_HANDOFF)/$(TOP)/$(TOP).spares.tsv: $(ECO_BUILD)/final/$(TOP).def $(TOP_BUILD)/2_place.def eco/$(ECO).edits \
+		scripts/spare_cells.py $(HANDOFF_COMMIT)
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_cells.py --def $(ECO_BUILD)/final/$(TOP).def --placed $(TOP_BUILD)/2_place.def \
+		--setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef --used eco/$(ECO).edits -o $@
+endif
 
 # The pins and the bumps stay the release's, so its LEF and bump list must
 # equal the release's.
@@ -184,7 +263,7 @@ eco-handoff-views: $(ECO_HANDOFF)/MANIFEST.tsv
 
 $(ECO_HANDOFF)/MANIFEST.tsv: $(ECO_HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
 	python3 flow/handoff/manifest.py --root $(ECO_HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
-		--level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv -o $@
+		--level $(TOP) $(addprefix --extra ,$(ECO_HANDOFF_EXTRA)) -o $@
 
 # Pictures of the changed top with the ECO's cells marked: the whole die, and
 # the patch's neighbourhood (ECO_AREA, in um: x0 y0 x1 y1). Marking needs the viewer's window, which the
