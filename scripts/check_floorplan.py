@@ -321,7 +321,8 @@ def scan_chains(design, pass_through):
     flops = {name for name, (master, _, _) in cells.items() if master.startswith("SDFH")}
     faults = []
 
-    # Repair may put buffers or inverters between a scan output and the next scan input.
+    # Repair may put buffers, delay cells or inverters between a scan output and
+    # the next scan input.
     def scan_loads(net, seen_nets):
         loads = []
         ends = []
@@ -334,7 +335,7 @@ def scan_chains(design, pass_through):
                 loads.append(inst)
             elif master in pass_through and macro_chain(pin, pass_through[master][0]) is not False:
                 loads.append((inst, macro_chain(pin, pass_through[master][0])))
-            elif pin == "A" and master.startswith(("BUF", "INV")):
+            elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
                 after = net_of.get((inst, "Y"))
                 if after and after not in seen_nets:
                     seen_nets.add(after)

@@ -25,8 +25,12 @@ def spare_cells(design, settings):
     return kinds, clusters
 
 
-def check_cluster(design, macros, pins_of, settings, kinds, cluster, members):
-    """Each kind once, every input on the cluster's own tie, outputs open and the flop on clk."""
+def check_cluster(design, macros, pins_of, settings, kinds, cluster, members, used):
+    """Each kind once, every input on the cluster's own tie, outputs open and the flop on clk.
+
+    A pin that a metal change uses (in used, as (cell, pin)) must have left its
+    tie, and the outputs of a used cell may drive loads.
+    """
     faults = []
     cells = design["cells"]
     tied_high = set(settings["spare_tied_high"])
@@ -53,8 +57,11 @@ def check_cluster(design, macros, pins_of, settings, kinds, cluster, members):
             net = connected.get(pin)
             if pin in OUTPUT_PINS:
                 loads = [item for item in design["nets"].get(net, []) if item != (name, pin)]
-                if kind not in ties and loads:
+                if kind not in ties and loads and not any(cell == name for cell, _ in used):
                     faults.append(f"{name} drives {loads[0][0]} {loads[0][1]}")
+            elif (name, pin) in used:
+                if net is None or net in ties.values():
+                    faults.append(f"{name} {pin} is used by the change but is on {net or 'no net'}")
             elif kind == "flop" and pin == "CLK":
                 if net is None or clock_port(design, net, {}) != "clk":
                     faults.append(f"the clock of {name} does not reach clk")
@@ -71,8 +78,18 @@ def main():
     parser.add_argument("--setup", required=True, help="the top's setup.tcl")
     parser.add_argument("--lef", required=True, action="append", help="LEF file or folder of LEFs, repeatable")
     parser.add_argument("--placed", help="placed DEF whose spares must all stand in --def")
+    parser.add_argument("--used", help="edit list of a metal change: lines of CELL/PIN and the net that it joins")
     parser.add_argument("-o", "--output", help="list of the spares to write")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as stream:
+            for line in stream:
+                words = line.split("#", 1)[0].split()
+                if words:
+                    cell, _, pin = words[0].rpartition("/")
+                    used.add((cell, pin))
 
     try:
         settings = read_settings(args.setup)
@@ -94,8 +111,12 @@ def main():
     if not clusters:
         faults.append(f"{args.def_file} has no spare cell")
     for cluster, members in sorted(clusters.items()):
-        faults += check_cluster(design, macros, pins_of, settings, kinds, cluster, members)
+        faults += check_cluster(design, macros, pins_of, settings, kinds, cluster, members, used)
     found = {name for members in clusters.values() for name in members.values()}
+    used_cells = {cell for cell, _ in used}
+    unknown = sorted(cell for cell in used_cells if cell.startswith(settings["spare_prefix"]) and cell not in found)
+    if unknown:
+        faults.append(f"{len(unknown)} cells of the change are not spares, such as {unknown[0]}")
     if expected is not None:
         lost = sorted(expected - found)
         if lost:
@@ -104,7 +125,8 @@ def main():
             faults.append(f"{args.placed} has no spare cell")
 
     logic = sum(1 for members in clusters.values() for kind in members if kind not in ("tielo", "tiehi"))
-    print(f"spare cells: {len(clusters)} clusters, {logic} cells and {len(found) - logic} ties in {args.def_file}")
+    print(f"spare cells: {len(clusters)} clusters, {logic} cells and {len(found) - logic} ties in {args.def_file}"
+          + (f", {len(used_cells & found)} used by the change" if args.used else ""))
     for fault in faults[:FAULTS_SHOWN]:
         print(f"    FAIL: {fault}")
     if len(faults) > FAULTS_SHOWN:
@@ -114,12 +136,16 @@ def main():
         return 1
 
     if args.output:
-        rows = ["# spare cells of psr_top: name, cell, lower left corner x and y in um, orientation; "
-                "written by scripts/spare_cells.py",
-                "name\tcell\tx_um\ty_um\torientation"]
+        state = "; state, used by a metal change or free" if args.used else ""
+        rows = ["# spare cells of psr_top: name, cell, lower left corner x and y in um, orientation"
+                f"{state}; written by scripts/spare_cells.py",
+                "name\tcell\tx_um\ty_um\torientation" + ("\tstate" if args.used else "")]
         for name in sorted(found):
             master, (x, y), orientation = design["cells"][name]
-            rows.append(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orientation}")
+            row = f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orientation}"
+            if args.used:
+                row += "\tused" if name in used_cells else "\tfree"
+            rows.append(row)
         with open(args.output, "w") as stream:
             stream.write("\n".join(rows) + "\n")
     print("spare check: passed")
