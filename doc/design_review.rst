@@ -270,8 +270,10 @@ below. The last column names where the answer stands.
      - ``PARAMS`` is unchanged, so software cannot tell release 1.0 from 1.1.
      - note
      - We leave it as it is, because the change keeps every other register
-       value. The integration notes say how to tell them apart.
-     - integration notes
+       value. The integration notes say how to tell them apart. From release
+       1.3 ``PARAMS[31:24]`` reads the release's minor number (3), while
+       releases 1.0 to 1.2 read 0 there and stay alike in ``PARAMS``.
+     - integration notes; interface, Registers
 
 Release 1.2: the top implemented again
 --------------------------------------
@@ -349,3 +351,64 @@ carried out, and the release run found a sixth (P6).
        lists it, from release 1.0's routed top, and the top's floorplan
        check fails on any pin that differs from the list.
      - specification, Floorplan; run record: Release 1.2
+
+Release 1.3: a change in metal
+------------------------------
+
+The plan for release 1.3 (``STATUS.WEST_ORDER`` and ``PARAMS.REVISION`` from
+release 1.2's spare cells, in metal alone) was read before the patch and the
+ECO stage were written. The reading found five faults (R21 to R25), each
+answered in the plan as it was carried out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - where
+   * - R21
+     - A ``WEST_ORDER`` that also fires when both tags are wrong needs the
+       7-bit compare of the store head against ``{slot, row}``, which
+       release 1.2's netlist does not hold as a net, and the clusters near
+       the merge control hold four XOR2 where it needs seven.
+     - must fix
+     - We define the bit by the registered west-only order event, which is a
+       register. A row with both tags wrong sets ``ORDER`` alone.
+     - interface, Where requests meet; bench run ``test=west_order``
+   * - R22
+     - The flow's ECO repair loop adds and resizes cells, and dont_touch on
+       the spares and ties blocks their rewiring.
+     - must fix
+     - The metal-only stage is a script of its own that runs no repair, lifts
+       dont_touch only from the spares and tie nets that it rewires, and stops
+       on any fault.
+     - ``[frozen]`` goals: 0 cells added, removed, moved and resized
+   * - R23
+     - The ECO's ``design.json`` is made from the root's, so a run that the
+       patch adds never reaches sign-off.
+     - must fix
+     - make builds the ECO's ``design.json`` from the patched copy's. The
+       bench allows twelve runs, so the new cases run as
+       ``test=west_order`` in place of ``test=order``, which they extend.
+     - ECO sign-off bench report, run ``test=west_order``
+   * - R24
+     - A start on the routed database before fill makes every filler an added
+       cell, and a reroute of whole nets on M2 to M7 changes layers beyond
+       the plan.
+     - must fix
+     - The stage starts on release 1.2's final DEF with its fill, routes only
+       the changed connections on M2 to M4 with every other net held, and
+       ``[frozen]`` holds M5 to M9 and V4 to V9 with ``layers``.
+     - ``[frozen]`` base_layers and layers; ``make eco-gds-layers``
+   * - R25
+     - With ``CTRL.ENABLE`` set, the capture after a core reset clears
+       ``WEST_ORDER`` anyway, so a reset test in traffic cannot see the
+       reset's own clear.
+     - must fix
+     - The reset case clears the enable, lets the fabric drain, resets the
+       core and reads ``STATUS`` after ``CORE_RESET`` falls and before the
+       enable is set again.
+     - bench run ``test=west_order``

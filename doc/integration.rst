@@ -321,6 +321,32 @@ and then the chain lengths in the Scan table change. ``make handoff`` checks
 that every spare of the placed top is still in the final layout before it
 writes the list.
 
+Release 1.3
+-----------
+
+Release 1.3 adds two register fields, ``STATUS[7]`` ``WEST_ORDER`` and
+``PARAMS[31:24]`` ``REVISION`` (interface document, Registers), as a change
+in metal on release 1.2's top. ``PARAMS`` reads 0x03061610. Every cell of
+release 1.2 stays where it is and at its size, fill included, and eight spare
+cells in the merge_east, counters and regs clusters take the new logic
+(specification, Release 1.3: a change in metal).
+
+The masks to be made again are the seven of M1, V1, M2, V2, M3, V3 and M4.
+Every base layer and M5 to M9 with V4 to V9 stay as release 1.2 drew them.
+A comparison of the two GDS files layer by layer finds differences on those
+seven layers alone (``make eco-gds-layers``).
+
+Nothing changes at the pins. The top's LEF and bump list are byte for byte
+release 1.2's (and so release 1.0's), the tile's views are unchanged, and the
+scan chains keep their lengths, because the new flop stays off them. The
+integrating team must take the top's new GDS, netlist, LVS netlist, SPEF and
+Liberty, and the SDC of both modes, which ``make handoff`` writes under
+``build/handoff_west_order``. The spare list there has a last column that
+marks each spare ``used`` or ``free``. The eight used cells are the
+merge_east flop and OAI22, the counters NAND2, NOR2 and AO22, and the regs
+AO22, AOI22 and inverter. The other 118 spare cells and all 28 ties remain
+for later changes.
+
 Release 1.2
 -----------
 
@@ -349,9 +375,10 @@ writes under ``build/handoff_order_rows``. Scan chain 6 is one flop longer
 (3,126) and its output is no longer inverted. Since release 1.2 the change is in the
 RTL, and the top is laid out anew with it.
 
-``PARAMS`` reads the same in both releases, so software cannot tell them
-apart from the registers. A system that must know which count it reads has
-to carry the release with the part, outside the fabric.
+``PARAMS`` reads the same in releases 1.0 to 1.2, so software cannot tell
+them apart from the registers. A system that must know which count it reads
+has to carry the release with the part, outside the fabric. Release 1.3 and
+later read their minor number in ``PARAMS[31:24]``.
 
 Estimates
 ---------

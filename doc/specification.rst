@@ -630,18 +630,18 @@ ties, and is named ``spare_<cluster>_<kind>`` (for example
 ============ =================================== =========== ===========
 cluster      placed at the mean of               x (um)      y (um)
 ============ =================================== =========== ===========
-merge_west   ``u_merge_ctrl``, west half         163.9       132.6
-merge_east   ``u_merge_ctrl``, east half         177.6       129.0
-regs         ``u_regs``                          174.8       151.1
-counters     ``u_counters``                      182.8       149.6
-local_0 to 7 ``p0_data`` of tile column 0 to 7   18.4 to     111.4 to
-                                                 334.9       116.6
-west_port    ``west_data_q``                     70.9        132.1
-east_port    ``east_data``                       344.5       131.9
+merge_west   ``u_merge_ctrl``, west half         163.8       133.9
+merge_east   ``u_merge_ctrl``, east half         177.8       133.9
+regs         ``u_regs``                          177.4       151.9
+counters     ``u_counters``                      169.3       149.1
+local_0 to 7 ``p0_data`` of tile column 0 to 7   18.5 to     110.9 to
+                                                 334.7       117.6
+west_port    ``west_data_q``                     73.2        131.5
+east_port    ``east_data``                       344.8       131.9
 ============ =================================== =========== ===========
 
-The places are those of the placement report (``2_2_spares.rpt``) in the run
-record "Spare cells in the top". Legalization moves each cell a little, and
+The places are those of the placement report (``2_2_spares.rpt``) of release
+1.2's clean-checkout run (run record "Release 1.2"). Legalization moves each cell a little, and
 the hand-off list gives every cell's final place (integration notes, Spare
 cells).
 
@@ -662,6 +662,159 @@ logic cells and the ties are held (dont_touch) against repair. The flops are
 not, because the tree builder refuses to connect a held flop. No repair
 changes them anyway, since scan flops are on the don't-use list and a spare
 flop starts and ends no timed path.
+
+Release 1.3: a change in metal
+------------------------------
+
+Release 1.3 adds ``STATUS[7]`` ``WEST_ORDER`` and ``PARAMS[31:24]``
+``REVISION`` (interface document, Registers) as a change in metal alone on
+release 1.2's final top. Every cell of that layout, fill included, stays where
+it is and at its size. Only spare cells are taken into use, and only wires and
+vias on M1 to M4 change. The RTL, model, cases and testbench change through a
+patch that make applies to a copy of the sources (``eco/west_order.patch``),
+so release 1.2 still builds from the same sources.
+
+We define ``WEST_ORDER`` by what the spares can build. Its register takes the
+merge control's registered west-only order event, the same event that steps
+``ORDER_COUNT`` for a row whose only error is its west tag, and is cleared like
+the other sticky errors:
+
+.. code-block:: text
+
+   west_order <= !rst_n ? 0 : (west_order & !capture) | order_west_event
+
+A row with both tags wrong raises only the local event, so it sets ``ORDER``
+alone. The 7-bit compare of the store head against ``{slot, row}`` is no net
+of release 1.2's netlist on its own, so a bit that also covered that row would
+need a new comparator, and the clusters near the merge control hold four XOR2
+where it needs seven.
+
+Nets that the change joins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We find every net that the change joins by its function in release 1.2's final
+netlist. A query states a net as a function of registers and ports
+(``eco/west_order.nets``), and ``scripts/eco_nets.py`` evaluates every net
+whose support is exactly those variables over all their values, and keeps the
+nets that equal the function or its complement. A register's data input is
+taken by the pin. Where several copies match, the edit list takes the one
+driven nearest to the spare. The run of the release build gave these.
+
+================= =================================== ============ ======== =======================
+query             function                            net          polarity driver, place (um)
+================= =================================== ============ ======== =======================
+west_event        ``u_merge_ctrl.order_west_event``   ``_03825_``  inverted its QN, (171.4, 138.5)
+core_reset_n      ``core_rst_n``, the core's          ``net46728`` inverted BUFx3, (171.7, 138.2),
+                  synchronous reset                                         nearest of 17 copies
+sticky_keep       ``core_rst_n & !capture``, which    ``_08261_``  inverted OR2x6, (172.0, 138.2)
+                  keeps the sticky errors
+read_load         request seen, not yet acknowledged: ``_08647_``  true     INVx1, (173.5, 148.0)
+                  the core loads its read data
+status_select     ``read_select`` names ``STATUS``    ``_08424_``  true     INVx1, (176.4, 155.8)
+status_bit7_next  data input of                       ``_08671_``  true     OAI21x1, (174.2, 147.2)
+                  ``u_counters.read_data[7]``
+ahb_load          load of ``u_regs.ahb_rdata``, an    ``_08418_``  true     AO21x2, (178.8, 156.9)
+                  AHB-side value or a core read
+params_select     ``PARAMS`` addressed, outside the   ``_08525_``  true     AND3x1, (177.9, 156.1)
+                  core wait
+params_bit24_next data input of                       ``_08616_``  true     AO32x1, (172.3, 159.0)
+                  ``u_regs.ahb_rdata[24]``
+params_bit25_next data input of                       ``_08618_``  true     AO32x1, (172.4, 156.1)
+                  ``u_regs.ahb_rdata[25]``
+================= =================================== ============ ======== =======================
+
+``capture`` itself is also found (``_08260_`` and its complement ``_09505_``),
+but the sticky form needs ``core_rst_n & !capture``, which is a net of its own.
+The core's STATUS load, ``read_load & status_select``, is no single net, so
+the change builds it.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+Eight spare cells in three clusters do the work. No cell is added, removed,
+moved or resized. A used input moves from its tie to a signal, and the inputs
+that the function leaves over stay on their ties.
+
+========================== ===================================== =================================
+spare                      function                              inputs
+========================== ===================================== =================================
+``spare_merge_east_flop``  the ``WEST_ORDER`` register, QN       D from the OAI22, SI and SE low
+                           ``!west_order``
+``spare_merge_east_oai22`` next state, ``!((!keep | !west_order) A1 ``_08261_``, A2 the flop's QN,
+                           & (reset | !west_event))``            B1 ``net46728``, B2 ``_03825_``
+``spare_counters_nand2``   ``!(read_load & status_select)``      A ``_08647_``, B ``_08424_``
+``spare_counters_nor2``    ``STATUS`` load and ``west_order``    A the NAND2, B the flop's QN
+``spare_counters_mux2``    ``read_data[7]`` next state, the old  A1 ``_08671_``, B1 the NOR2,
+                           one or the NOR2                       A2 and B2 high
+``spare_regs_mux2``        ``ahb_rdata[24]`` next state, the old A1 ``_08616_``, B1 ``_08418_``,
+                           one or ``ahb_load & params_select``   B2 ``_08525_``, A2 high
+``spare_regs_aoi22``       the same for bit 25, inverted         A1 ``_08618_``, B1 ``_08418_``,
+                                                                 B2 ``_08525_``, A2 high
+``spare_regs_inv``         ``ahb_rdata[25]`` next state          A the AOI22
+========================== ===================================== =================================
+
+By cluster and kind: merge_east a flop and an OAI22, counters a NAND2, a NOR2
+and an AO22, and registers an AO22, an AOI22 and an inverter. The STATUS read
+data and the two ``PARAMS`` bits need no new flop, since the old next state is
+0 wherever the new term is 1. ``REVISION`` is 3, so only bits 24 and 25 are
+set. The used flop keeps the clock leaf that it has. The other 118 spare cells
+and all 28 ties stay as they are, under dont_touch. A layout read from DEF
+loses that flag, so the ECO's scripts set it again on every spare and tie net
+except those that the change rewires.
+
+Layers
+~~~~~~
+
+We change M1 to M4 and the vias V1 to V3, seven masks, and keep M5 to M9 and
+V4 to V9 as release 1.2 drew them. The spare cells' pins are on M1, so M1,
+V1 and M2 change in any case. A tie net that loses pins is drawn again
+whole, because its wires reach those pins. Three of the five such nets had
+short M4 bridges in their cluster, so M4 and V3 change in any case as well.
+With M4 in the set anyway, the new connections may use M2 to M4, which reach
+every spare over the 25 um between the merge and counters clusters without
+going higher. The sign-off configuration holds M5 to M9, V4 to V9 and Pad
+(``[frozen]`` ``layers``), and ``make eco-gds-layers`` compares the two GDS
+files layer by layer and fails if any layer outside M1 to M4 and V1 to V3
+differs.
+
+Routing the change
+~~~~~~~~~~~~~~~~~~
+
+The router reroutes neighbours when it routes on a full database, so we
+route the change in a scratch copy. In it every net other than the changed
+ones becomes special wiring, shape for shape within 20 um of the change, which
+the router can neither move nor reroute. The changed nets are of three kinds:
+
+============================== ======= =====================================================
+kind                           nets    routing
+============================== ======= =====================================================
+new                            8       routed whole
+lost a pin                     8       the five tie nets and three old next-state nets,
+                                       routed again whole
+gained pins only               7       a branch from the new pins to the nearest old pin of
+                                       the net, whose old wires stay in place
+============================== ======= =====================================================
+
+The branch is a net of its own in the scratch copy, and the old wires at its
+pin belong to another net there, so the branch lands on the pin at an access
+point clear of them. ``scripts/eco_splice.py`` then writes the new wires into
+the edited release 1.2 layout and leaves every other net's wires as they
+were. The check stage reads the result, runs the wiring and design rule
+checks, times it at both corners and stops on any fault. It pads and repairs
+nothing. The 23 changed nets are the specification's count for the goal
+``nets_rerouted``.
+
+We keep the new flop off the scan chains, as every spare flop is kept. On a
+chain it would move a chain and its length in metal, and the test patterns
+were written for the chains as they are. Its SI and SE stay tied low, so the
+register holds its function in shift mode as well. Scan loses the stuck-at
+faults of this flop and its OAI22, which the bench covers in function. The
+NAND2, NOR2 and AO22 behind it feed ``read_data[7]``, which is on a chain.
+
+No new path needs hold padding. The shortest new path, from the west-only
+event register through the OAI22 into the new flop, has +20.4 ps of hold at
+FF in the flow's own timing, since the new flop's clock leaf arrives later
+than the event register's.
 
 Timing budgets
 --------------

@@ -29,6 +29,7 @@ ECO_REGISTERS := $(shell cat eco/$(ECO).registers)
 # Cells marked in the pictures besides the stage's eco_* cells, and the
 # neighbourhood drawn
 ECO_HIGHLIGHT ?= $(ECO_REGISTERS:%=%*)
+ECO_MARKED ?= eco_* $(ECO_HIGHLIGHT)
 ECO_AREA ?= 0 0 352.944 264.060
 
 eco_env = FLOW_LEVEL=$(TOP) FLOW_DESIGN=$(TOP) FLOW_BUILD=$(ECO_BUILD) FLOW_CORNER="$(1)" \
@@ -77,6 +78,7 @@ ECO_METAL := 1
 ECO_START_DEF := $(TOP_BUILD)/final/$(TOP).def
 ECO_SPARES := $(sort $(filter $(TOP_SPARE_PREFIX)%,$(foreach line,$(shell sed -e 's/\#.*//' eco/$(ECO).edits),$(firstword $(subst /, ,$(line))))))
 ECO_HIGHLIGHT := $(ECO_SPARES)
+ECO_MARKED := $(ECO_SPARES)
 ECO_AREA := 155 125 195 165
 
 # Nets that the change joins, found by function in the release's final
@@ -272,7 +274,7 @@ ECO_DRAW = LAYOUT_DEF=$(ECO_BUILD)/final/$(TOP).def \
 	LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
-	LAYOUT_HIGHLIGHT="eco_* $(ECO_HIGHLIGHT)" QT_QPA_PLATFORM=offscreen
+	LAYOUT_HIGHLIGHT="$(ECO_MARKED)" QT_QPA_PLATFORM=offscreen
 
 .PHONY: eco-draw
 eco-draw: $(ECO_BUILD)/6_final.png $(ECO_BUILD)/6_final_patch.png
