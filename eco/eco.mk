@@ -79,7 +79,7 @@ ECO_START_DEF := $(TOP_BUILD)/final/$(TOP).def
 ECO_SPARES := $(sort $(filter $(TOP_SPARE_PREFIX)%,$(foreach line,$(shell sed -e 's/\#.*//' eco/$(ECO).edits),$(firstword $(subst /, ,$(line))))))
 ECO_HIGHLIGHT := $(ECO_SPARES)
 ECO_MARKED := $(ECO_SPARES)
-ECO_AREA := 155 125 195 165
+ECO_AREA := 130 105 230 180
 
 # Nets that the change joins, found by function in the release's final
 # netlist, and the edit list with the nearest copy of each

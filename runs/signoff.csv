@@ -33,3 +33,20 @@ psr_top,synth_cells,9383
 psr_top,timed_endpoints,27947
 psr_top,top_cells_power_mw,17.9368
 psr_top,wire_length_um,737891
+psr_top_west_order,bench_merge_latency_cycles,13
+psr_top_west_order,bench_merge_rate_pct,100
+psr_top_west_order,bench_workload_end_ns,3058
+psr_top_west_order,bench_workload_start_ns,229
+psr_top_west_order,cell_area_um2,2598.48
+psr_top_west_order,core_area_um2,19794.7
+psr_top_west_order,die_area_um2,93198.4
+psr_top_west_order,excepted_endpoints,518
+psr_top_west_order,exceptions,16
+psr_top_west_order,hold_slack_ns,0.004485
+psr_top_west_order,max_delays_ns,1
+psr_top_west_order,period_ns,1
+psr_top_west_order,power_mw,297.183
+psr_top_west_order,setup_slack_ns,0.03807
+psr_top_west_order,synth_cells,9387
+psr_top_west_order,timed_endpoints,27949
+psr_top_west_order,wire_length_um,738044
