@@ -29,6 +29,40 @@ while {[gets $in line] >= 0} {
 }
 close $in
 hold_spares $spare_prefix $rewired
+
+# The DEF lists the supply pins first, and the abstract writes pins in the
+# database's order, so the supply terminals are made again after the signal
+# pins, with the same shapes, as the release's floorplan made them.
+set block [ord::get_db_block]
+foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    set net [$bterm getNet]
+    set sig_type [$bterm getSigType]
+    set io_type [$bterm getIoType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {
+            list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $supply]
+    $bterm setSigType $sig_type
+    $bterm setIoType $io_type
+    if {$special} {
+        $bterm setSpecial
+    }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+    }
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
