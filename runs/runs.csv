@@ -18,3 +18,4 @@ top_pins,psr_top,"final layout with release 1.0's pins (run 18; whole sign-off i
 release_47da720,psr_tile and psr_top,"make signoff, signoff run --release and make handoff from a clean checkout (PASS, but the top's LEF was not release 1.0's: 2,205 pins moved; not the release)",37.1 (top),0,4.9 (top FF),0,0,--,release_1_2.rst
 release_d4f8cf7,psr_tile and psr_top,"make signoff, signoff run --release and make handoff from a clean checkout (PASS; top LEF and bump list equal to release 1.0's)",38.9 (top),0,4.5 (top FF; flat +4.5),0,0,--,release_1_2.rst
 west_order_eco,psr_top (release 1.3),"metal-only ECO on release 1.2's final top, 8 spares used (try 4 of 4; whole sign-off in the working build: all checks pass but record, then recorded)",38.1 (sign-off),0,4.5 (sign-off FF),0,0 (router and check_drc),64688.0,psr_top_west_order_eco.rst
+release_a8ea3ce,psr_tile psr_top psr_top_west_order,"make signoff (17 of 17), signoff run --release on three configurations (PASS; the first top run killed for memory and the first ECO run timed out in gatesim with three runs side by side, both passed again), make handoff",38.1 (changed top),0,4.5 (changed top FF; flat +4.5),0,0,--,release_1_3.rst
