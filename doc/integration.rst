@@ -339,9 +339,9 @@ seven layers alone (``make eco-gds-layers``).
 Nothing changes at the pins. The top's LEF and bump list are byte for byte
 release 1.2's (and so release 1.0's), the tile's views are unchanged, and the
 scan chains keep their lengths, because the new flop stays off them. The
-integrating team must take the top's new GDS, netlist, LVS netlist, SPEF and
-Liberty, and the SDC of both modes, which ``make handoff`` writes under
-``build/handoff_west_order``. The spare list there has a last column that
+SDC of both modes is byte for byte release 1.2's as well. The integrating
+team must take the top's new GDS, netlist, LVS netlist, SPEF and Liberty,
+which ``make handoff`` writes under ``build/handoff_west_order``. The spare list there has a last column that
 marks each spare ``used`` or ``free``. The eight used cells are the
 merge_east flop and OAI22, the counters NAND2, NOR2 and AO22, and the regs
 AO22, AOI22 and inverter. The other 118 spare cells and all 28 ties remain
