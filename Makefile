@@ -32,8 +32,8 @@ grade-designs-test:
 		echo "grade-designs-test: the check passed on a changed source"; exit 1; \
 	else echo "grade-designs-test: the check fails on a changed source, as it must"; fi
 
-# Whole sign-off of both levels of both speed grades and the project's own
-# checks, outside CI
+# Whole sign-off of both levels of every build, the project's own checks,
+# the hand-off views and release 1.4's checksums, outside CI
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh

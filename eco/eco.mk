@@ -283,12 +283,14 @@ ECO_DRAW = LAYOUT_DEF=$(ECO_BUILD)/final/$(TOP).def \
 eco-draw: $(ECO_BUILD)/6_final.png $(ECO_BUILD)/6_final_patch.png
 
 $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
-	$(call run_eco_stage,draw,$(ECO_DRAW) LAYOUT_PNG=$@ $(LAYOUT_VIEWER) -gui scripts/draw_layout.tcl)
+	@rm -f $@
+	$(call run_eco_stage,draw,$(ECO_DRAW) LAYOUT_PNG=$@ timeout 600 $(LAYOUT_VIEWER) -gui -exit scripts/draw_layout.tcl)
 	@test -s $@ || { echo "$@ was not drawn"; exit 1; }
 
 $(ECO_BUILD)/6_final_patch.png: $(ECO_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
+	@rm -f $@
 	$(call run_eco_stage,draw_patch,$(ECO_DRAW) LAYOUT_AREA="$(ECO_AREA)" LAYOUT_PNG=$@ \
-		$(LAYOUT_VIEWER) -gui scripts/draw_layout.tcl)
+		timeout 600 $(LAYOUT_VIEWER) -gui -exit scripts/draw_layout.tcl)
 	@test -s $@ || { echo "$@ was not drawn"; exit 1; }
 
 else

@@ -30,5 +30,5 @@ top-buffer-classes: scripts/buffer_classes.py
 POWER_CLASSES_BEFORE ?=
 .PHONY: power-classes
 power-classes:
-	python3 scripts/power_by_class.py $(POWER_CLASSES_BEFORE) --power "this=build/signoff/$(TOP)/power/instances.tsv" \
+	python3 scripts/power_by_class.py $(POWER_CLASSES_BEFORE) --power "this=build/signoff/$(TOP)$(GRADE_SUFFIX)/power/instances.tsv" \
 		--buffers "this=$(TOP_BUILD)/reports/buffers.tsv"

@@ -24,7 +24,7 @@ $(DFT_BUILD)/netlist/%.v: FORCE
 		scripts/scan_shift/write_netlist.tcl > $(DFT_LOGS)/netlist_$*.log 2>&1 \
 		|| { tail -20 $(DFT_LOGS)/netlist_$*.log; echo "netlist $*: failed"; exit 1; }
 
-scan_options = $(foreach lib,$(DFT_LIBERTY),--liberty $(lib)) --sdc constraints/$(1)$(GRADE_SUFFIX).shift.sdc
+scan_options = $(foreach lib,$(DFT_LIBERTY),--liberty $(lib)) --sdc constraints/$(1)$(SDC_SUFFIX).shift.sdc
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top xcheck
 

@@ -6,14 +6,16 @@ HANDOFF_COMMIT := $(HANDOFF_STAMPS)/handoff_commit
 
 .PHONY: handoff handoff-views handoff-check-pins handoff-pins-test top-abstract
 
-# Both grades, each into its own folder (build/handoff, build/handoff_1150).
-# The tile is finished in a make of its own first, because its views for the
-# top come from placement unless its final layout exists or is a goal.
+# Every build, each into its own folder (build/handoff, build/handoff_1150,
+# build/handoff_wide). The tile is finished in a make of its own first,
+# because its views for the top come from placement unless its final layout
+# exists or is a goal. The speed grades keep release 1.2's top pins; the
+# derivative has pins of its own, listed in its hand-off.
 handoff:
 	@start=$$(date +%s); \
-	for grade in "" 1150; do \
-		$(MAKE) GRADE=$$grade tile-final tile-abstract && $(MAKE) GRADE=$$grade top-final && \
-		$(MAKE) GRADE=$$grade handoff-views handoff-check-pins || exit 1; \
+	for build in "" 1150 wide; do \
+		$(MAKE) BUILD=$$build tile-final tile-abstract && $(MAKE) BUILD=$$build top-final && \
+		$(MAKE) BUILD=$$build handoff-views $$([ "$$build" = wide ] || echo handoff-check-pins) || exit 1; \
 	done; \
 	echo "handoff: done in $$(( $$(date +%s) - start )) s"
 
@@ -50,7 +52,7 @@ $(6)/$(1)/$(1)_SS.spef $(6)/$(1)/$(1)_FF.spef $(6)/$(1)/$(1).v $(6)/$(1)/$(1).lv
 	$$(call $(3),handoff_views,$$(call $(4),SS FF) HANDOFF_DIR=$(6)/$(1) $$(PNR_VIEW_RUN) flow/handoff/views.tcl)
 
 $(6)/$(1)/$(1).%.sdc: $(6)/$(1)/$(1)_SS.spef $(6)/$(1)/$(1)_FF.spef \
-		$(wildcard constraints/$(1)$(GRADE_SUFFIX).*.sdc) flow/handoff/constraints.tcl
+		$(wildcard constraints/$(1)$(SDC_SUFFIX).*.sdc) flow/handoff/constraints.tcl
 	$$(call $(3),handoff_$$*_sdc,$$(call $(4),SS FF) HANDOFF_DIR=$(6)/$(1) HANDOFF_MODE=$$* \
 		$$(PNR_VIEW_RUN) flow/handoff/constraints.tcl)
 
@@ -81,7 +83,7 @@ $(TOP_STAMPS)/abstract: $(TOP_BUILD)/6_final.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_M
 # obstructions over the whole die are left out of its LEF. Every routing
 # layer is obstructed over the whole die in both, and the implants stand in
 # the GDS.
-TOP_LEF_LEFT_OUT := $(if $(GRADE),SLVTN SLVTP)
+TOP_LEF_LEFT_OUT := $(if $(SPEED_GRADE),SLVTN SLVTP)
 
 $(TOP_BUILD)/abstract/$(TOP).lef $(TOP_BUILD)/abstract/$(TOP)_SS.lib &: $(TOP_STAMPS)/abstract
 	$(call run_top_stage,abstract_SS,$(call top_env,SS) VIEW_STAGE=6_final LEF_LEFT_OUT="$(TOP_LEF_LEFT_OUT)" \
@@ -104,17 +106,28 @@ $(HANDOFF)/$(TOP)/$(TOP).spares.tsv: $(TOP_BUILD)/final/$(TOP).def $(TOP_BUILD)/
 	python3 scripts/spare_cells.py --def $(TOP_BUILD)/final/$(TOP).def --placed $(TOP_BUILD)/2_place.def \
 		--setup flow/$(TOP)/setup.tcl --lef $(PLATFORM_DIR)/lef -o $@
 
+# The derivative's pin lists, which its floorplan checks hold the layout to
+HANDOFF_PIN_LISTS := $(if $(WIDE),$(HANDOFF)/$(TILE)/$(TILE).pins.tsv $(HANDOFF)/$(TOP)/$(TOP).pins.tsv)
+
+$(HANDOFF)/$(TILE)/$(TILE).pins.tsv: flow/$(TILE)/pins_wide.tsv $(HANDOFF_COMMIT)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)/$(TOP).pins.tsv: flow/$(TOP)/pins_wide.tsv $(HANDOFF_COMMIT)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # Every view, checked and listed with its checksum
 HANDOFF_FILES := $(foreach level,$(TILE) $(TOP),$(addprefix $(HANDOFF)/$(level)/$(level), \
 	.gds .lef .v .lvs.v _SS.spef _FF.spef _SS.lib _FF.lib .func.sdc .shift.sdc)) \
-	$(HANDOFF)/$(TOP)/$(TOP).bumps.tsv $(HANDOFF)/$(TOP)/$(TOP).spares.tsv
+	$(HANDOFF)/$(TOP)/$(TOP).bumps.tsv $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF_PIN_LISTS)
 
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py $(HANDOFF_COMMIT) FORCE
 	python3 flow/handoff/manifest.py --root $(HANDOFF) --commit "$$(cat $(HANDOFF_COMMIT))" \
 		--level $(TILE) --level $(TOP) --extra $(TOP)/$(TOP).bumps.tsv \
-		--extra $(TOP)/$(TOP).spares.tsv -o $@
+		--extra $(TOP)/$(TOP).spares.tsv $(foreach list,$(HANDOFF_PIN_LISTS),--extra $(patsubst $(HANDOFF)/%,%,$(list))) -o $@
 
 # Port arcs of one tile in the top, from its hand-off Liberty and from flat
 # timing of the hand-off netlists and parasitics, for the run record
@@ -132,3 +145,33 @@ handoff-arcs: $(HANDOFF)/MANIFEST.tsv scripts/handoff_arcs.tcl scripts/flat_desi
 		done; \
 	done
 	python3 scripts/handoff_arcs.py $(HANDOFF_ARCS)
+
+# Release 1.4's layouts and hand-off views, which the 1,000 MHz and 1,150 MHz
+# builds keep byte for byte: the final DEF and GDS of both levels and every
+# view of each grade's manifest (flow/release_1_4.sha256, written by
+# scripts/release_checksums.py from a build of release 1.4)
+RELEASE_KEPT := flow/release_1_4.sha256
+RELEASE_KEPT_TEST := build/release_kept_test
+
+.PHONY: release-kept release-kept-test
+release-kept:
+	python3 scripts/release_checksums.py check --build build --list $(RELEASE_KEPT)
+
+# The comparison must pass on a file with its listed checksum and fail on the
+# same file with one byte changed, and on a missing file.
+release-kept-test:
+	@rm -rf $(RELEASE_KEPT_TEST) && mkdir -p $(RELEASE_KEPT_TEST)/build/handoff
+	@printf 'VDD 16.2 16.2\n' > $(RELEASE_KEPT_TEST)/build/handoff/bumps.tsv
+	@(echo "# test list"; cd $(RELEASE_KEPT_TEST)/build && sha256sum handoff/bumps.tsv) > $(RELEASE_KEPT_TEST)/list
+	python3 scripts/release_checksums.py check --build $(RELEASE_KEPT_TEST)/build --list $(RELEASE_KEPT_TEST)/list
+	@sed -i 's/16.2 16.2/16.2 16.3/' $(RELEASE_KEPT_TEST)/build/handoff/bumps.tsv
+	@if python3 scripts/release_checksums.py check --build $(RELEASE_KEPT_TEST)/build --list $(RELEASE_KEPT_TEST)/list \
+		> $(RELEASE_KEPT_TEST)/changed.log; then cat $(RELEASE_KEPT_TEST)/changed.log; \
+		echo "release-kept-test: the comparison passed a changed file"; exit 1; fi
+	@grep -q "^DIFFERS handoff/bumps.tsv" $(RELEASE_KEPT_TEST)/changed.log || { echo "release-kept-test: no DIFFERS line"; exit 1; }
+	@rm $(RELEASE_KEPT_TEST)/build/handoff/bumps.tsv
+	@if python3 scripts/release_checksums.py check --build $(RELEASE_KEPT_TEST)/build --list $(RELEASE_KEPT_TEST)/list \
+		> $(RELEASE_KEPT_TEST)/missing.log; then cat $(RELEASE_KEPT_TEST)/missing.log; \
+		echo "release-kept-test: the comparison passed a missing file"; exit 1; fi
+	@grep -q "^MISSING handoff/bumps.tsv" $(RELEASE_KEPT_TEST)/missing.log || { echo "release-kept-test: no MISSING line"; exit 1; }
+	@echo "release-kept-test: the comparison passes the listed file and fails it changed or missing, as it must"

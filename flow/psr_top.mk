@@ -8,7 +8,7 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_RTL := rtl/psr_pkg.sv rtl/psr_clock_gate.sv rtl/psr_sync.sv rtl/psr_reset_sync.sv rtl/psr_sram.sv \
 	rtl/psr_counters.sv rtl/psr_regs.sv rtl/psr_merge_ctrl.sv rtl/psr_top.sv
 # A grade's constraint files source the 1,000 MHz grade's
-TOP_SDC := $(sort $(wildcard constraints/$(TOP)$(GRADE_SUFFIX).*.sdc) $(if $(GRADE),$(wildcard constraints/$(TOP).*.sdc)))
+TOP_SDC := $(sort $(wildcard constraints/$(TOP)$(SDC_SUFFIX).*.sdc) $(if $(SPEED_GRADE),$(wildcard constraints/$(TOP).*.sdc)))
 TOP_SETUP := flow/$(TOP)/setup.tcl flow/lib/util.tcl flow/lib/load.tcl
 
 # The tile's LEF and Liberty, written by its own flow
@@ -48,7 +48,8 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_STAMPS)/synth
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 
 $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) \
-		flow/lib/scan.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pins.tsv FORCE
+		flow/lib/scan.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pins.tsv \
+		$(if $(WIDE),flow/$(TOP)/pins_wide.tcl) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
@@ -74,22 +75,65 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.odb scripts/draw_layout.tcl
 		LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
-		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/draw_layout.tcl)
+		QT_QPA_PLATFORM=offscreen timeout 600 $(LAYOUT_VIEWER) -gui -exit scripts/draw_layout.tcl)
 
-# Floorplan and scan targets on the placed top
+# Floorplan and scan targets on the placed top. The wide derivative's top is
+# about 2:1 (1.9 to 2.1), its east link pins stand at the y and layer of
+# their west partners, and its pins are held to its own list.
+TOP_PIN_LIST := flow/$(TOP)/pins$(if $(WIDE),_wide).tsv
+TOP_CHECK_OPTIONS := $(if $(WIDE),--aspect 2.0 --aspect-tolerance 0.1 --aligned-links)
+TOP_CHECK = python3 scripts/check_floorplan.py --level top --setup flow/$(TOP)/setup.tcl \
+	--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def \
+	$(TOP_CHECK_OPTIONS) --def
+
 .PHONY: top-check-floorplan
 top-check-floorplan: $(TOP_BUILD)/2_place.odb
-	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/2_place.def --setup flow/$(TOP)/setup.tcl \
-		--lef $(PLATFORM_DIR)/lef --lef $(TOP_TILE_VIEWS)/$(TILE).lef --tile-def $(TILE_BUILD)/2_place.def
-	python3 scripts/pin_list.py check --def $(TOP_BUILD)/2_place.def --list flow/$(TOP)/pins.tsv
+	$(TOP_CHECK) $(TOP_BUILD)/2_place.def
+	python3 scripts/pin_list.py check --def $(TOP_BUILD)/2_place.def --list $(TOP_PIN_LIST)
+
+# The derivative's checks must fail on a copy of its placed top with one east
+# link pin moved a track along the east edge, which the edge and layer checks
+# still pass, and pass on the placed top itself.
+TOP_PIN_TEST := build/top_pin_test$(GRADE_SUFFIX)
+TOP_PIN_MOVED := east_data[0]
+
+.PHONY: top-pin-test
+top-pin-test: $(TOP_BUILD)/2_place.odb
+	@[ -n "$(WIDE)" ] || { echo "top-pin-test holds the wide derivative's aligned link pins: run it with BUILD=wide"; exit 1; }
+	@rm -rf $(TOP_PIN_TEST) && mkdir -p $(TOP_PIN_TEST)
+	awk '$$1 == "-" { name = $$2 } \
+		name == "$(TOP_PIN_MOVED)" && $$2 ~ /^(PLACED|FIXED)$$/ { sub(/ [0-9]+ \)/, " " $$5 + 96 " )"); name = "" } \
+		{ print }' $(TOP_BUILD)/2_place.def > $(TOP_PIN_TEST)/2_place.def
+	@diff $(TOP_BUILD)/2_place.def $(TOP_PIN_TEST)/2_place.def | tee $(TOP_PIN_TEST)/spoiled.diff
+	@[ "$$(grep -c '^>' $(TOP_PIN_TEST)/spoiled.diff)" = 1 ] || { echo "TOP PIN TEST FAIL: the copy does not have one pin moved"; exit 1; }
+	@if $(TOP_CHECK) $(TOP_PIN_TEST)/2_place.def > $(TOP_PIN_TEST)/spoiled.log 2>&1; then \
+		cat $(TOP_PIN_TEST)/spoiled.log; echo "TOP PIN TEST FAIL: the floorplan check passed the moved pin"; exit 1; fi
+	@grep -v "^    scan_in" $(TOP_PIN_TEST)/spoiled.log
+	@grep -q "^PASS pins:" $(TOP_PIN_TEST)/spoiled.log && grep -q "^FAIL link alignment:" $(TOP_PIN_TEST)/spoiled.log \
+		&& grep -qF "FAIL: pin $(TOP_PIN_MOVED) spans y " $(TOP_PIN_TEST)/spoiled.log \
+		|| { echo "TOP PIN TEST FAIL: the floorplan check failed otherwise"; exit 1; }
+	@if python3 scripts/pin_list.py check --def $(TOP_PIN_TEST)/2_place.def --list $(TOP_PIN_LIST) \
+		> $(TOP_PIN_TEST)/list.log 2>&1; then cat $(TOP_PIN_TEST)/list.log; \
+		echo "TOP PIN TEST FAIL: the pin list check passed the moved pin"; exit 1; fi
+	@cat $(TOP_PIN_TEST)/list.log
+	@$(TOP_CHECK) $(TOP_BUILD)/2_place.def > $(TOP_PIN_TEST)/placed.log 2>&1 \
+		|| { cat $(TOP_PIN_TEST)/placed.log; echo "TOP PIN TEST FAIL: the check failed the placed top"; exit 1; }
+	@echo "TOP PIN TEST PASS: the floorplan and pin list checks failed the top with $(TOP_PIN_MOVED) moved and passed the placed top"
 
 # The pin list from a routed top of release 1.0 (commit 5fd8109, make top-final
-# there): make top-pin-list PIN_DEF=that checkout's build/psr_top/final/psr_top.def
+# there): make top-pin-list PIN_DEF=that checkout's build/psr_top/final/psr_top.def.
+# The wide derivative's comes from its own routed top.
 .PHONY: top-pin-list
+ifneq ($(WIDE),)
+top-pin-list: $(TOP_BUILD)/final/$(TOP).def
+	python3 scripts/pin_list.py write --def $(TOP_BUILD)/final/$(TOP).def -o $(TOP_PIN_LIST) \
+		--source "the routed top of the wide derivative (make BUILD=wide top-final, $(TOP_BUILD)/final/$(TOP).def)"
+else
 top-pin-list:
 	@[ -n "$(PIN_DEF)" ] || { echo "top-pin-list takes PIN_DEF=DEF of release 1.0's routed top"; exit 1; }
 	python3 scripts/pin_list.py write --def $(PIN_DEF) -o flow/$(TOP)/pins.tsv \
 		--source "the routed top of release 1.0 (commit 5fd8109, make top-final, build/psr_top/final/psr_top.def)"
+endif
 
 # Spare cells of the final top, each of the placed top's still there
 .PHONY: top-check-spares
@@ -179,9 +223,9 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/final/$(TOP).def scripts/draw_layout.tcl
 	$(call run_top_stage,draw_routed,LAYOUT_DEF=$(TOP_BUILD)/final/$(TOP).def LAYOUT_PNG=$@ \
 		LAYOUT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-		$(if $(GRADE),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
+		$(if $(SPEED_GRADE),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_VIEWS)/$(TILE).lef" \
-		QT_QPA_PLATFORM=offscreen timeout 600 $(LAYOUT_VIEWER) scripts/draw_layout.tcl)
+		QT_QPA_PLATFORM=offscreen timeout 600 $(LAYOUT_VIEWER) -gui -exit scripts/draw_layout.tcl)
 
 
 # Port paths after the clock tree, with the port hold cells in

@@ -16,12 +16,13 @@ REPORT_TILE_SIGNOFF ?= $(REPORT_SIGNOFF)/$(TILE)$(GRADE_SUFFIX)
 REPORT_TOP_SIGNOFF ?= $(REPORT_SIGNOFF)/$(TOP)$(GRADE_SUFFIX)
 # A test can tighten the limits: REPORT_SLACK_MARGIN, CLOCK_INSERTION_LIMIT and
 # CLOCK_SKEW_LIMIT in ps, and the options of check_targets.py in TARGET_OPTIONS.
-# A speed grade keeps the tile within 62% (60% and 2 points).
-TARGET_OPTIONS ?= $(if $(GRADE),--utilization-tolerance 2)
+# A speed grade and the derivative keep the tile within 62% (60% and 2 points).
+TARGET_OPTIONS ?= $(if $(BUILD),--utilization-tolerance 2)
 # Least stall slack into any tile, in ps (specification, Flow control and the
-# stall); a speed grade's stall must only meet timing (Speed grades)
-STALL_SETUP_TARGET ?= $(if $(GRADE),0,250)
-STALL_HOLD_TARGET ?= $(if $(GRADE),0,100)
+# stall); a speed grade's stall must only meet timing (Speed grades), and the
+# derivative keeps the 1,000 MHz grade's margins (Wide derivative)
+STALL_SETUP_TARGET ?= $(if $(SPEED_GRADE),0,250)
+STALL_HOLD_TARGET ?= $(if $(SPEED_GRADE),0,100)
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
 ifeq ($(REPORT_LAYOUT),placed)
@@ -75,7 +76,7 @@ endef
 .PHONY: reports flat-timing stall-report clock-report check-targets check-buffers
 
 # The buffer class limits are release 1.2's targets for the 1,000 MHz top.
-reports: flat-timing stall-report clock-report check-targets $(if $(and $(filter final,$(REPORT_LAYOUT)),$(if $(GRADE),,1)),check-buffers)
+reports: flat-timing stall-report clock-report check-targets $(if $(and $(filter final,$(REPORT_LAYOUT)),$(if $(BUILD),,1)),check-buffers)
 
 # Hold need of one west and one local bit at FF, with and without the
 # derates, on the flow's extraction of a routed top (HOLD_NEED_DB)

@@ -716,7 +716,7 @@ def top_layout(design, macros, settings):
     return layout
 
 
-def check_outline(check, design):
+def check_outline(check, design, aspect=TOP_ASPECT, tolerance=TOP_ASPECT_TOLERANCE):
     x_min, y_min, x_max, y_max = design["die"]
     width, height = x_max - x_min, y_max - y_min
     ratio = width / height
@@ -725,9 +725,60 @@ def check_outline(check, design):
         check.fail(f"the die has {design['die_corners']} corners, not a rectangle")
     if width <= height:
         check.fail("the long side runs north to south")
-    if abs(ratio - TOP_ASPECT) > TOP_ASPECT_TOLERANCE:
-        check.fail(f"aspect ratio {ratio:.2f} is outside {TOP_ASPECT - TOP_ASPECT_TOLERANCE:.2f} "
-                   f"to {TOP_ASPECT + TOP_ASPECT_TOLERANCE:.2f}")
+    if abs(ratio - aspect) > tolerance + 1e-9:
+        check.fail(f"aspect ratio {ratio:.2f} is outside {aspect - tolerance:.2f} "
+                   f"to {aspect + tolerance:.2f}")
+
+
+# West link pin names and their east partners, which the wide derivative
+# places at exactly the same y and layer
+LINK_PARTNER = re.compile(r"west_(data|tag)\[(\d+)\]|west_(valid|credit)")
+
+
+def east_partner(name):
+    match = LINK_PARTNER.fullmatch(name)
+    if not match:
+        return None
+    if match.group(1):
+        return f"east_{match.group(1)}[{match.group(2)}]"
+    return f"east_{match.group(3)}"
+
+
+def check_link_alignment(check, def_path, design):
+    """Every west link pin and its east partner on the same layer and y, on opposite edges."""
+    try:
+        pins = pin_list.read_pins(def_path)
+    except SystemExit as error:
+        raise ReadError(str(error))
+    die_x_max = None
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", open(def_path).read(), re.M)
+    if units:
+        die_x_max = round(design["die"][2] * int(units.group(1)))
+    west = sorted(name for name in pins if name.startswith("west_"))
+    east = {name for name in pins if name.startswith("east_")}
+    pairs = 0
+    for name in west:
+        partner = east_partner(name)
+        if partner is None:
+            check.fail(f"pin {name} is no link pin with an east partner")
+            continue
+        if partner not in pins:
+            check.fail(f"pin {name} has no partner {partner}")
+            continue
+        east.discard(partner)
+        w_layer, w_x1, w_y1, w_x2, w_y2, _ = pins[name]
+        e_layer, e_x1, e_y1, e_x2, e_y2, _ = pins[partner]
+        if w_layer != e_layer:
+            check.fail(f"pin {partner} is on {e_layer}, {name} on {w_layer}")
+        elif (w_y1, w_y2) != (e_y1, e_y2):
+            check.fail(f"pin {partner} spans y {e_y1} to {e_y2}, {name} {w_y1} to {w_y2}")
+        elif w_x1 != 0 or e_x2 != die_x_max:
+            check.fail(f"pins {name} and {partner} do not stand on the west and east edges")
+        else:
+            pairs += 1
+    for name in sorted(east):
+        check.fail(f"pin {name} has no west partner")
+    check.figure = f"{pairs} of {len(west)} west link pins with their east partner at the same y and layer"
 
 
 def check_tiles(check, design, layout):
@@ -918,7 +969,8 @@ def check_spine_taps(check, design, settings, layout):
         check.fail("no row in the spine")
 
 
-def top_checks(design, macros, settings, tile_def):
+def top_checks(design, macros, settings, tile_def, def_path=None, aspect=TOP_ASPECT,
+               aspect_tolerance=TOP_ASPECT_TOLERANCE, aligned_links=False):
     layout = top_layout(design, macros, settings)
     pass_through = {settings["tile_master"]: ("scan_in", "scan_out", "clk", TILE_SCAN_CHAINS)}
 
@@ -929,7 +981,7 @@ def top_checks(design, macros, settings, tile_def):
         check_scan(check, design, settings, pass_through, TOP_PLAIN_FLOPS, lengths)
 
     return [
-        ("outline", lambda check: check_outline(check, design)),
+        ("outline", lambda check: check_outline(check, design, aspect, aspect_tolerance)),
         ("tiles", lambda check: check_tiles(check, design, layout)),
         ("banks", lambda check: check_banks(check, design, macros, settings, layout)),
         ("channels", lambda check: check_channels(check, layout)),
@@ -938,7 +990,7 @@ def top_checks(design, macros, settings, tile_def):
         ("keep-out", lambda check: check_keepout(check, design, macros, settings, layout)),
         ("scan", scan),
         ("taps", lambda check: check_spine_taps(check, design, settings, layout)),
-    ]
+    ] + ([("link alignment", lambda check: check_link_alignment(check, def_path, design))] if aligned_links else [])
 
 
 def run(checks):
@@ -972,6 +1024,10 @@ def main():
     parser.add_argument("--lef", required=True, action="append", help="LEF file or folder of LEFs, repeatable")
     parser.add_argument("--tile-def", help="placed tile DEF, which gives the tile's chain length at the top")
     parser.add_argument("--pin-list", help="the tile's pin list (scripts/pin_list.py), which every signal pin must match")
+    parser.add_argument("--aspect", type=float, default=TOP_ASPECT, help="the top's target aspect ratio")
+    parser.add_argument("--aspect-tolerance", type=float, default=TOP_ASPECT_TOLERANCE)
+    parser.add_argument("--aligned-links", action="store_true",
+                        help="hold every east link pin to the y and layer of its west partner (wide derivative)")
     args = parser.parse_args()
 
     try:
@@ -981,7 +1037,8 @@ def main():
         if args.level == "tile":
             checks = tile_checks(design, macros, settings, args.def_file, args.pin_list)
         else:
-            checks = top_checks(design, macros, settings, args.tile_def)
+            checks = top_checks(design, macros, settings, args.tile_def, args.def_file, args.aspect,
+                                args.aspect_tolerance, args.aligned_links)
     except ReadError as error:
         print(f"FAIL read: {error}")
         print("floorplan check: failed")

@@ -8,7 +8,7 @@ import sys
 
 MACROS = re.compile(r"^(psr_tile|fakeregfile_)")
 SPARE = re.compile(r"^spare_")
-REPEATER_CLASSES = {"west bus", "east bus", "local port wires", "scale, tag, stall and control fan-out", "rest"}
+REPEATER_CLASSES = ["west bus", "east bus", "scale, tag, stall and control fan-out", "local port wires", "rest"]
 ORDER = ["hold, input ports", "hold, elsewhere", "repeaters", "port buffers", "clock tree", "spare cells",
          "logic and registers"]
 
@@ -28,21 +28,26 @@ def main():
 
     buffer_lists = dict(item.split("=", 1) for item in args.buffers)
     columns = []
+    repeater_columns = []
     for item in args.power:
         name, path = item.split("=", 1)
         if name not in buffer_lists:
             fail(f"no buffer list for {name}")
         classes = {}
+        wire_class = {}
         with open(buffer_lists[name]) as text:
             for row in csv.DictReader(text, delimiter="\t"):
                 if row["step"] == "port buffers":
                     classes[row["buffer"]] = "port buffers"
                 elif row["class"] in REPEATER_CLASSES:
                     classes[row["buffer"]] = "repeaters"
+                    wire_class[row["buffer"]] = row["class"]
                 else:
                     classes[row["buffer"]] = row["class"]
         power = collections.Counter()
         cells = collections.Counter()
+        repeater_power = collections.Counter()
+        repeater_cells = collections.Counter()
         found = set()
         with open(path) as text:
             for row in csv.DictReader(text, delimiter="\t"):
@@ -61,17 +66,28 @@ def main():
                     kind = "logic and registers"
                 power[kind] += total * 1000.0
                 cells[kind] += 1
+                if instance in wire_class:
+                    repeater_power[wire_class[instance]] += total * 1000.0
+                    repeater_cells[wire_class[instance]] += 1
         missing = set(classes) - found
         if missing:
             fail(f"{name}: {len(missing)} buffers of the list are not in the power run, such as {sorted(missing)[0]}")
         columns.append((name, power, cells))
+        repeater_columns.append((name, repeater_power, repeater_cells))
 
+    print_table(columns, ORDER, "all")
+    # The repeaters by the wires that they drive
+    print()
+    print_table(repeater_columns, REPEATER_CLASSES, "all repeaters")
+
+
+def print_table(columns, order, total_name):
     header = ["class"] + [f"{name} cells" for name, _, _ in columns] + [f"{name} mW" for name, _, _ in columns]
     if len(columns) == 2:
         header.append("change mW")
     lines = []
-    for kind in ORDER + ["all"]:
-        if kind == "all":
+    for kind in order + [total_name]:
+        if kind == total_name:
             counts = [sum(cells.values()) for _, _, cells in columns]
             values = [sum(power.values()) for _, power, _ in columns]
         else:

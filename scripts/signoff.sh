@@ -1,7 +1,8 @@
 #!/bin/bash
-# Whole sign-off from a clean checkout: both levels of both speed grades to
-# GDS, the sign-off command at each level, then the project's own reports and
-# checks.
+# Whole sign-off from a clean checkout: both levels of every build (the two
+# speed grades and the wide derivative) to GDS, the sign-off command at each
+# level, the project's own reports and checks, then the hand-off views of
+# every build and the comparison with release 1.4's checksums.
 # Every step runs even after a failure, and the last line counts them.
 
 cd "$(dirname "$0")/.." || exit 2
@@ -40,48 +41,80 @@ signoff_step() {
 logs=build/signoff_logs
 mkdir -p "$logs"
 
-# One speed grade: empty for 1,000 MHz, or 1150
-grade_signoff() {
-    local grade=$1
-    local suffix=${grade:+_$grade}
-    local in=${grade:+ ($grade MHz)}
+# At most two top sign-off runs share the machine's memory at once: a run
+# takes one of two slots, each a lock file, and waits while both are held.
+top_slot() {
+    local slot fd status
+    while true; do
+        for slot in 1 2; do
+            exec {fd}>"$logs/top_slot_$slot.lock"
+            if flock -n "$fd"; then
+                "$@"
+                status=$?
+                exec {fd}>&-
+                return $status
+            fi
+            exec {fd}>&-
+        done
+        sleep 30
+    done
+}
+
+# One build: empty for 1,000 MHz, 1150, or wide for the wide derivative
+build_signoff() {
+    local build=$1
+    local suffix=${build:+_$build}
+    local in
+    case $build in
+        "") in="" ;;
+        wide) in=" (wide derivative)" ;;
+        *) in=" ($build MHz)" ;;
+    esac
+    local floorplan_targets="tile-check-floorplan top-check-floorplan tile-pin-test"
+    [ "$build" = wide ] && floorplan_targets="$floorplan_targets top-pin-test"
     passed=0
     failed=0
     failures=()
-    step "tile to GDS$in" make GRADE=$grade tile-final tile-abstract
+    step "tile to GDS$in" make BUILD=$build tile-final tile-abstract
     step "tile sign-off$in" signoff_step $logs/psr_tile$suffix.log signoff/psr_tile$suffix.toml
-    step "top to GDS$in" make GRADE=$grade top-final
-    step "top sign-off$in" signoff_step $logs/psr_top$suffix.log signoff/psr_top$suffix.toml
-    step "flat timing, stall and clock reports$in" make GRADE=$grade -k reports REPORT_LAYOUT=final
-    step "scan shift$in" make GRADE=$grade scan-shift
-    step "four-state reset check$in" make GRADE=$grade xcheck
-    step "floorplan checks$in" make GRADE=$grade tile-check-floorplan top-check-floorplan tile-pin-test
-    step "spare cells$in" make GRADE=$grade top-check-spares
-    step "scan inputs reach SI pins alone$in" make GRADE=$grade scan-in-fanout scan-in-fanout-test
-    step "SLVT share$in" make GRADE=$grade slvt-share
+    step "top to GDS$in" make BUILD=$build top-final
+    step "top sign-off$in" top_slot signoff_step $logs/psr_top$suffix.log signoff/psr_top$suffix.toml
+    step "flat timing, stall and clock reports$in" make BUILD=$build -k reports REPORT_LAYOUT=final
+    step "scan shift$in" make BUILD=$build scan-shift
+    step "four-state reset check$in" make BUILD=$build xcheck
+    step "floorplan checks$in" make BUILD=$build $floorplan_targets
+    step "spare cells$in" make BUILD=$build top-check-spares
+    step "scan inputs reach SI pins alone$in" make BUILD=$build scan-in-fanout scan-in-fanout-test
+    step "SLVT share$in" make BUILD=$build slvt-share
     for name in "${failures[@]}"; do
         echo "failed: $name"
     done
-    echo "grade${in:- (1000 MHz)}: $passed passed, $failed failed"
+    echo "build${in:- (1000 MHz)}: $passed passed, $failed failed"
     [ $failed -eq 0 ]
 }
 
-# The grades build side by side, each into folders of its own, so that no
-# more than two sign-off runs share the machine's memory at once.
+# The builds run side by side, each into folders of its own.
 step "grade design files" python3 scripts/grade_designs.py --check
-grade_signoff "" > $logs/grade_1000.log 2>&1 &
-first=$!
-grade_signoff 1150 > $logs/grade_1150.log 2>&1 &
-second=$!
-for job in $first:1000 $second:1150; do
+jobs_started=()
+for build in "" 1150 wide; do
+    build_signoff "$build" > $logs/build_${build:-1000}.log 2>&1 &
+    jobs_started+=("$!:${build:-1000}")
+done
+for job in "${jobs_started[@]}"; do
+    name=${job##*:}
     if wait "${job%%:*}"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
-        failures+=("grade ${job##*:} MHz (its log: $logs/grade_${job##*:}.log)")
+        failures+=("build $name (its log: $logs/build_$name.log)")
     fi
-    cat $logs/grade_${job##*:}.log
+    cat $logs/build_$name.log
 done
+
+# Hand-off views of every build, then release 1.4's layouts and views, which
+# the 1,000 MHz and 1,150 MHz builds keep byte for byte
+step "hand-off views of every build" make handoff
+step "release 1.4 layouts and hand-off views kept" make release-kept
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -20,6 +20,9 @@ set row_height [expr {double([$tap getHeight]) / $dbu}]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set core_width 0.0
 set core_height 0.0
+if {$wide} {
+    set height_over_width $wide_height_over_width
+}
 for {set pass 0} {$pass < 2} {incr pass} {
     set rows [expr {$core_height / $row_height}]
     set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
@@ -52,6 +55,8 @@ source flow/psr_tile/pdn.tcl
 # drop into the same top, so it takes the 1,000 MHz tile's pins from
 # flow/psr_tile/pins.tsv (make tile-pin-list) instead. The router's own pin
 # assignment follows the netlist, which differs in a grade, and would move them.
+# The wide derivative keeps the rules but places the spine pins by name
+# (flow/psr_tile/pins_wide.tcl), never by the router's assignment.
 if {$grade eq ""} {
     # SRAM read data on the east edge, each bit facing its pin on the bank.
     # The bank stands beside the tile with its top edge level with the tile's
@@ -112,13 +117,17 @@ if {$grade eq ""} {
             lappend spine_ports $port
         }
     }
-    set_io_pin_constraint -region top:* -pin_names $spine_ports
-    set exclusions {}
-    foreach stripe $stripes {
-        lappend exclusions -exclude [format "top:%.3f-%.3f" {*}$stripe]
+    if {$wide} {
+        source flow/psr_tile/pins_wide.tcl
+    } else {
+        set_io_pin_constraint -region top:* -pin_names $spine_ports
+        set exclusions {}
+        foreach stripe $stripes {
+            lappend exclusions -exclude [format "top:%.3f-%.3f" {*}$stripe]
+        }
+        place_pins -hor_layers $bank_layer -ver_layers $spine_layer -corner_avoidance 1.0 \
+            -min_distance 2 -min_distance_in_tracks {*}$exclusions
     }
-    place_pins -hor_layers $bank_layer -ver_layers $spine_layer -corner_avoidance 1.0 \
-        -min_distance 2 -min_distance_in_tracks {*}$exclusions
 } else {
     source flow/psr_top/pins.tcl
     place_listed_pins [ord::get_db_block] flow/psr_tile/pins.tsv

@@ -3,9 +3,13 @@
 set design psr_tile
 set netlist $build/synth/psr_tile.v
 
-# Speed grade: empty for 1,000 MHz, 1150 for the 1,150 MHz grade, whose
-# constraints are named psr_tile_1150.*.sdc (specification, Speed grades)
-set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+# Build: empty for 1,000 MHz, 1150 for the 1,150 MHz grade, whose
+# constraints are named psr_tile_1150.*.sdc (specification, Speed grades), or
+# wide for the wide derivative, which is the 1,000 MHz grade on an outline of
+# its own (specification, Wide derivative). grade names the speed grade alone.
+set build_name [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+set wide [expr {$build_name eq "wide"}]
+set grade [expr {$wide ? "" : $build_name}]
 set sdc_name [expr {$grade eq "" ? $design : "${design}_$grade"}]
 set sdc_func constraints/$sdc_name.func.sdc
 set sdc_shift constraints/$sdc_name.shift.sdc
@@ -46,6 +50,9 @@ set core_margin 0.54
 if {$grade ne ""} {
     set grade_die {35.424 101.52}
 }
+# The derivative's tile is shorter, so that two rows of eight about the spine
+# make a top of about 2:1 (specification, Wide derivative).
+set wide_height_over_width 1.70
 set width_step 0.432
 set height_step 2.16
 set tap_cell TAPCELL_ASAP7_75t_L

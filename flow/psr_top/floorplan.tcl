@@ -225,8 +225,14 @@ source flow/psr_top/pdn.tcl
 # west and east links on the spine's edges; AHB, resets and scan over the two
 # middle tile columns of the north edge. The power pins come from the bump
 # list (pdn.tcl).
-source flow/psr_top/pins.tcl
-place_listed_pins $block flow/psr_top/pins.tsv
+# The wide derivative has an outline of its own, so its pins are placed by
+# name by the same rules (flow/psr_top/pins_wide.tcl).
+if {$wide} {
+    source flow/psr_top/pins_wide.tcl
+} else {
+    source flow/psr_top/pins.tcl
+    place_listed_pins $block flow/psr_top/pins.tsv
+}
 
 # SRAM write masks
 # Every bank's write mask is tied high, and synthesis gives all 1,024 pins one

@@ -4,6 +4,49 @@ source flow/lib/util.tcl
 source flow/lib/load.tcl
 source flow/psr_top/scan.tcl
 
+# Place each stall register (stall_tile_q[c]) in the middle of the spine
+# between the stall pins of tiles 2c and 2c+1, fixed for now; returns them.
+proc place_stall_registers {tile_master stall_pin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tile_master
+                && [regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+            set box [[$inst findITerm $stall_pin] getBBox]
+            dict lappend pins [expr {$index / 2}] \
+                [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set rows [lmap row [$block getRows] { [$row getBBox] yMin }]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^stall_tile_q\\?\[(\d+)\\?\]} [$inst getName] -> column]} {
+            continue
+        }
+        if {![dict exists $pins $column] || [llength [dict get $pins $column]] != 2} {
+            error "place: no two tiles for the stall register [$inst getName]"
+        }
+        lassign [dict get $pins $column] first second
+        set x [expr {([lindex $first 0] + [lindex $second 0]) / 2 - [[$inst getMaster] getWidth] / 2}]
+        set y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+        # The row nearest the middle, and the site grid
+        set row_y [lindex [lsort -integer -command [list apply {{y a b} {
+            expr {abs($a - $y) < abs($b - $y) ? -1 : (abs($a - $y) > abs($b - $y) ? 1 : 0)}
+        }} $y] $rows] 0]
+        set x [expr {$site_width * round(double($x) / $site_width)}]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lappend placed $inst
+        puts [format "place: %s at (%.3f, %.3f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+    }
+    if {[llength $placed] != [dict size $pins]} {
+        error "place: [llength $placed] stall registers for [dict size $pins] tile columns"
+    }
+    return $placed
+}
+
 read_db $build/1_floorplan.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
@@ -23,9 +66,24 @@ estimate_parasitics -placement
 report_stage 2_1_global_place
 save_stage 2_1_global_place
 
+# Stall registers at their tiles (the wide derivative). Each tile column's
+# stall register drives the stall pins of its two tiles, but the placer pulls
+# it to the stall logic in the middle of the die, so that its output crosses
+# half the die to the far columns. It stands instead in the middle of the
+# spine between its tiles' stall pins, held there through the stitch and the
+# incremental placement, and the long wire moves to its input, whose path has
+# the slack. Legal placement then moves it to the nearest free site.
+set stall_registers {}
+if {$stall_registers_at_tiles} {
+    set stall_registers [place_stall_registers $tile_master $tile_stall_pin]
+}
+
 # Scan chains by location, then placement of the changed nets
 top_scan_stitch $scan_groups $scan_band $scan_ends_apart
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+foreach inst $stall_registers {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 save_stage 2_2_scan
 

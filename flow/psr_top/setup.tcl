@@ -3,9 +3,13 @@
 set design psr_top
 set netlist $build/synth/psr_top.v
 
-# Speed grade: empty for 1,000 MHz, 1150 for the 1,150 MHz grade, whose
-# constraints are named psr_top_1150.*.sdc (specification, Speed grades)
-set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+# Build: empty for 1,000 MHz, 1150 for the 1,150 MHz grade, whose
+# constraints are named psr_top_1150.*.sdc (specification, Speed grades), or
+# wide for the wide derivative, which is the 1,000 MHz grade on an outline of
+# its own (specification, Wide derivative). grade names the speed grade alone.
+set build_name [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+set wide [expr {$build_name eq "wide"}]
+set grade [expr {$wide ? "" : $build_name}]
 set sdc_name [expr {$grade eq "" ? $design : "${design}_$grade"}]
 set sdc_func constraints/$sdc_name.func.sdc
 set sdc_shift constraints/$sdc_name.shift.sdc
@@ -27,6 +31,10 @@ if {$grade ne ""} {
 
 # Synthesis
 set keep_modules {}
+
+# Stall registers: the wide derivative places each tile column's stall
+# register between its two tiles' stall pins (place.tcl).
+set stall_registers_at_tiles $wide
 
 # Hardened tile and SRAM bank
 # The tile's views come from its own flow. TILE_VIEWS points elsewhere only for a trial.
