@@ -154,7 +154,15 @@ record-reports:
 .PHONY: pin-table
 pin-table:
 	python3 scripts/pin_table.py --tile-lef $(TILE_BUILD)/abstract/$(TILE).lef \
-		--top-def $(TOP_BUILD)/final/$(TOP).def --command "make pin-table" --out doc/pins.inc
+		--top-def $(TOP_BUILD)/final/$(TOP).def --command "make $(if $(BUILD),BUILD=$(BUILD) )pin-table" \
+		--out doc/pins$(GRADE_SUFFIX).inc
+
+# The wide derivative's aligned west and east link pins, from its pin list
+.PHONY: link-pin-table
+link-pin-table:
+	@[ -n "$(WIDE)" ] || { echo "link-pin-table lists the wide derivative's aligned pins: run it with BUILD=wide"; exit 1; }
+	python3 scripts/link_pin_table.py --list flow/$(TOP)/pins_wide.tsv --command "make BUILD=wide link-pin-table" \
+		--out doc/link_pins_wide.inc
 
 # SLVT share, tile utilization, outline and the static drop of both levels
 check-targets: $(REPORT_INPUTS)

@@ -71,14 +71,21 @@ build_signoff() {
         *) in=" ($build MHz)" ;;
     esac
     local floorplan_targets="tile-check-floorplan top-check-floorplan tile-pin-test"
-    [ "$build" = wide ] && floorplan_targets="$floorplan_targets top-pin-test"
+    # The derivative is signed off with the release bars, where nothing may
+    # be open; the speed grades' layouts are release 1.4's, which make
+    # release-kept shows by checksum.
+    local release=()
+    if [ "$build" = wide ]; then
+        floorplan_targets="$floorplan_targets top-pin-test"
+        release=(--release)
+    fi
     passed=0
     failed=0
     failures=()
     step "tile to GDS$in" make BUILD=$build tile-final tile-abstract
-    step "tile sign-off$in" signoff_step $logs/psr_tile$suffix.log signoff/psr_tile$suffix.toml
+    step "tile sign-off$in" signoff_step $logs/psr_tile$suffix.log signoff/psr_tile$suffix.toml "${release[@]}"
     step "top to GDS$in" make BUILD=$build top-final
-    step "top sign-off$in" top_slot signoff_step $logs/psr_top$suffix.log signoff/psr_top$suffix.toml
+    step "top sign-off$in" top_slot signoff_step $logs/psr_top$suffix.log signoff/psr_top$suffix.toml "${release[@]}"
     step "flat timing, stall and clock reports$in" make BUILD=$build -k reports REPORT_LAYOUT=final
     step "scan shift$in" make BUILD=$build scan-shift
     step "four-state reset check$in" make BUILD=$build xcheck

@@ -149,6 +149,14 @@ set route_adjustment_layers {M2-M3 M5-M7}
 # with 1.5 ps to spare, at global routing as after detailed routing.
 set route_setup_margin 10
 set route_hold_margin 5
+# In the wide derivative, flat timing read the worst hold at FF 6.5 ps under
+# the top's own, on the ports' paths, at hold margins of 5 and 10 ps, and
+# sign-off's extraction 2 ps under the flow's. So its routed repairs keep
+# 12 ps. A margin of 15 ps gave 1,625 more hold cells than one of 10, above
+# the goal of placed cells (specification, Wide derivative).
+if {$wide} {
+    set route_hold_margin 12
+}
 set hold_margin $route_hold_margin
 
 # Port hold padding
