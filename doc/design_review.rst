@@ -465,3 +465,52 @@ faults (R26 to R28), each answered as the plan was carried out.
        limits files and takes the ECO out of CI, ``make signoff`` and
        ``make handoff``. Release 1.3 is built from its own commit a8ea3ce.
      - CI lock step; README, Building and testing
+
+Release 1.5: the wide derivative
+--------------------------------
+
+The plan for release 1.5 (the 1,000 MHz grade laid out again on an outline of
+about 2:1, longer east to west, with its east link pins at the y and layer of
+their west partners, as a third build of the same sources) was read before
+the derivative's floorplan and flow were written. The reading found three
+faults (R29 to R31), each answered as the plan was carried out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - where
+   * - R29
+     - A check that every channel between tile columns is at most 12 um
+       wide fails on every bank channel, which is derived from the nets
+       that turn into the tiles (12.528 um) and was never meant to be
+       bounded so. The limit of the specification is on the plain channels
+       between tiles.
+     - must fix
+     - The floorplan check holds the plain channels to 12 um and reports
+       the bank channels as derived; both builds' checks say so line by
+       line.
+     - ``make BUILD=wide top-check-floorplan`` (check "channels")
+   * - R30
+     - One pass of ``make signoff`` with three builds and six ``--release``
+       runs takes about four hours, and a failed step doubles it.
+     - should fix
+     - ``make signoff`` signs off every level of the three builds from a
+       clean checkout, at most two top sign-offs at once; ``--release``
+       runs on the derivative alone; the 1,000 MHz and 1,150 MHz builds
+       are shown unchanged by the SHA-256 of their DEF, GDS and hand-off
+       views against release 1.4's (``make release-kept``).
+     - ``scripts/signoff.sh``; ``make release-kept``, ``make
+       release-kept-test``; run record: Release 1.5
+   * - R31
+     - The top's own power goal of the derivative was not derived. Its buses
+       and broadcast grow with the die's width, and so does the clock
+       trunk.
+     - must fix
+     - The goal is 21.0 mW, derived in the specification (Wide derivative)
+       from the power classes of the 1,000 MHz top.
+     - ``make power-classes``; ``signoff/psr_top_wide.toml``

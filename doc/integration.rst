@@ -321,6 +321,44 @@ and then the chain lengths in the Scan table change. ``make handoff`` checks
 that every spare of the placed top is still in the final layout before it
 writes the list.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the wide derivative (``psr_tile_wide``, ``psr_top_wide``)
+for clusters that are wider and shorter than this chip's. It is the
+1,000 MHz grade, in function, register map (``PARAMS`` reads 0x03061610),
+clock, budgets and SDC, laid out on a top of 435.888 x 216.540 um, 2.01 to 1
+and longer east to west, with every interface on the same edge as before:
+the local port on the south, the west link on the west, the east link on the
+east, and AHB-Lite, clocks, resets and scan on the north (specification,
+Wide derivative). The 1,000 MHz and 1,150 MHz grades are unchanged: their
+layouts and hand-off views are byte for byte release 1.4's, which ``make
+release-kept`` shows by checksum.
+
+The derivative is placed in R0, MX, MY or R180 only. Its views are in
+``build/handoff_wide`` with a manifest, as ``make handoff`` writes them: GDS,
+LEF, Liberty at SS and FF, netlists, LVS netlist, SPEF at SS and FF, the SDC
+of both modes (the 1,000 MHz grade's constraints), the bump list, the
+spare-cell list and the pin lists of both levels (``psr_tile.pins.tsv``,
+``psr_top.pins.tsv``, each pin's layer and rectangle in database units of
+1,000 per um). Its top LEF and pins are its own, since the outline is new.
+The bump list has 78 bumps, 13 x 6 on the 32.4 um grid centred on the die,
+VDD and VSS alternating.
+
+Fabrics of the next chip stand side by side, each east port joined to the
+next fabric's west port with straight wires. Each of ``east_data[i]``,
+``east_tag[i]``, ``east_valid`` and ``east_credit`` stands at exactly the y
+and on the layer of ``west_data[i]``, ``west_tag[i]``, ``west_valid`` and
+``west_credit``, on the other edge, so two neighbours placed at the same y
+meet pin for pin on M4 and M6. The table gives each group of pairs:
+
+.. include:: link_pins_wide.inc
+
+Between two neighbours in the same orientation the link wires cross the gap
+between their dies and nothing else. A fabric placed MX would reverse the
+order of the groups in y and so needs a neighbour in MX as well.
+
+
 Release 1.4
 -----------
 

@@ -4,11 +4,14 @@ Geneseo-PSR releases
 Later releases are described in the README.
 
 Releases 1.0 to 1.3 build the fabric at 1.0 GHz, as sixteen instances of
-``psr_tile`` in ``psr_top``, and each is built from its own commit:
+``psr_tile`` in ``psr_top``, and release 1.4 adds the 1,150 MHz speed grade.
+Each is built from its own commit:
 
 ======= ======= ==============================================================
 release commit  change
 ======= ======= ==============================================================
+1.4     d0a4b69 the 1,150 MHz speed grade beside the 1,000 MHz grade, from one
+                set of sources
 1.3     a8ea3ce ``STATUS.WEST_ORDER`` and ``PARAMS.REVISION``, in metal alone
                 on release 1.2's final top
 1.2     d4f8cf7 release 1.1's function in the sources, the top laid out anew
@@ -19,6 +22,86 @@ release commit  change
 ======= ======= ==============================================================
 
 The RTL was frozen before release 1.0, at commit 3a0a3f2 (RTL freeze below).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit d0a4b69: both speed grades built from one set of
+sources, which carry release 1.3's function. From a clean checkout of it,
+``make signoff`` built both grades and passed every step but one, and
+``signoff run --release`` gave SIGNOFF PASS for ``psr_tile``, ``psr_top``,
+``psr_tile_1150`` and ``psr_top_1150`` (run record: Release 1.4). The step
+that failed was the 1,150 MHz top's scan shift, whose script did not follow
+the grade's shift SDC into the file that it sources. With that mended
+(7d5da51) it passed on the same layouts. ``make handoff`` ran from a clean
+checkout of f877a11, after the grade's top LEF was made to leave out its
+SLVT implant obstructions, and built each grade's views with the top's LEF
+and bump list equal to release 1.2's. Neither change touches a layout: every
+GDS and DEF of both checkouts is the same. Every target below is met, and
+nothing stands in ``signoff/pending``.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure comes from the release run on a clean checkout of d0a4b69
+(run record: Release 1.4). The flat, stall and clock figures are from ``make
+reports REPORT_LAYOUT=final``, the SLVT share from ``make slvt-share``, and
+the rest from ``signoff run``.
+
+========================================== ===================== ==================== ====================
+target                                     limit                 1,000 MHz            1,150 MHz
+========================================== ===================== ==================== ====================
+sign-off with ``--release``, tile and top  SIGNOFF PASS          PASS, PASS           PASS, PASS
+core clock period                          1.0 ns, 0.869 ns      1.0 ns               0.869 ns
+flat timing, setup at SS, hold at FF       no violation          +24.6, +4.2 ps       +8.1, +3.3 ps
+setup at SS, hold at FF, tile              no violation          +24.8, +5.4 ps       +18.0, +8.5 ps
+setup at SS, hold at FF, top               no violation          +34.4, +3.4 ps       +10.2, +3.3 ps
+stall into every tile instance, flat       met                   +282.5, +160.7 ps    +207.5, +137.9 ps
+(setup, hold)
+clock insertion, flat, every flop          at most 595 ps        464.4 ps (SS)        474.1 ps (SS)
+clock skew, flat, every flop               at most 100 ps        34.9 ps (SS)         31.9 ps (SS)
+static drop, tile plus top, per rail       at most 3%            1.25% VDD, 1.29% VSS 1.52% VDD, 1.53% VSS
+top's share of the drop                    at most 2%            0.99% VDD, 1.00% VSS 1.20% VDD, 1.22% VSS
+tile's share of the drop                   at most 1%            0.26% VDD, 0.29% VSS 0.32% VDD, 0.30% VSS
+SLVT share, tile, top, whole design        at most 32% each      0%, 0%, 0%           7.9%, 5.9%, 7.8%
+tile utilization                           at most 62%           60.8%                61.5%
+power at TT (workload), whole design       at most 350 mW at     297.9 mW (no limit)  348.0 mW
+                                           1,150 MHz
+power at TT (workload), top's own cells    at most 19.89 mW at   18.66 mW             --
+                                           1,000 MHz
+placed cells of the top                    at most 19,800 at     17,987               19,701
+                                           1,000 MHz
+setup at SS, top                           at least +25 ps at    +34.4 ps             --
+                                           1,000 MHz
+merge rate, sustained (workload run)       at least 100%         100%                 100%
+merge latency without contention           at most 14 cycles     13 cycles            13 cycles
+scan, reset, floorplan and spare checks    pass                  pass                 pass
+die area, tile                             at most 3,597 um2     3,596.2 um2          3,596.2 um2
+die area, top                              at most 93,199 um2    93,198.4 um2         93,198.4 um2
+top's LEF and bump list                    release 1.2's         equal                equal
+tile's views                               release 1.0's at      equal                the grade's own
+                                           1,000 MHz
+mutants caught, top (all, control)         at least 85%, 70%     96.7%, 95%           96.7%, 95%
+mutants caught, tile (all, control)        at least 85%, 70%     93.3%, 75%           93.3%, 75%
+line and branch coverage, top              at least 90%          100%, 99.4%          100%, 99.4%
+DRC, LVS, routing                          clean                 clean                clean
+========================================== ===================== ==================== ====================
+
+The 1,150 MHz grade times ``hclk`` at 1.738 ns, twice its core period, as
+the bench runs it, and its SDC makes the setup paths from ``scan_in`` false
+in ``func``, where a scan input reaches only SI pins (specification, Speed
+grades). The sign-off DRC runs on a sample of windows and leaves out the
+rules that stock cells break, LVS traces metal and vias only because the kit
+has no LVS deck, and nothing analyzes crosstalk. The SRAM banks have a
+typical-only timing view, so every figure of a path into or out of a bank,
+and the banks' power, is an estimate.
+
+The stall into each tile instance and the clock insertion and skew of every
+instance at SS and FF are in the generated reports "Stall into every tile"
+
+Release 1.4 is built by ``make signoff`` and ``make handoff`` at its own
+commit d0a4b69 (f877a11 for the hand-off views); its layouts and hand-off
+views are listed by SHA-256 in ``flow/release_1_4.sha256``.
 
 Release 1.3
 -----------

@@ -1113,6 +1113,172 @@ The grade's workload power at TT is 347.98 mW, within its goal of 350 mW
 SLVT cells' leakage), and the 1,000 MHz grade's is 297.90 mW (run record:
 Release 1.4).
 
+Wide derivative
+---------------
+
+The next chip's clusters are wider and shorter than this chip's. The slot
+left for the fabric is a rectangle of about 2:1, longer east to west, with
+every interface on the same edge as now: the local port on the south, the
+west link on the west, the east link on the east, and AHB-Lite, clocks,
+resets and scan on the north. Blocks are placed in R0, MX, MY or R180 only,
+since ASAP7's rows and preferred layer directions rule out a quarter turn,
+so the fabric is laid out again on that outline. Neighbouring fabrics stand
+side by side there, each east port joined to the next fabric's west port by
+straight wires, so the derivative's east link pins stand at exactly the y
+and on the layer of their west partners.
+
+From release 1.5 the derivative (``psr_tile_wide``, ``psr_top_wide``,
+``make BUILD=wide``) is a third build of the same sources beside the two
+speed grades. Its function, register map (``REVISION`` 3), clock, budgets
+and every other target are the 1,000 MHz grade's, and so are its netlists:
+the derivative's tile is synthesized to the 1,000 MHz constraints and comes
+out equal to the 1,000 MHz grade's, and its top is synthesized against the
+derivative's tile views. The constraint files are the 1,000 MHz grade's own
+(``constraints/psr_tile.*.sdc``, ``constraints/psr_top.*.sdc``), with no new
+exception.
+
+Outline
+~~~~~~~
+
+The top's width and height follow from the tile's as the floorplan derives
+them (Floorplan): W = 8w + 69.552 um, from four bank channels of 12.528 um,
+two plain channels of 4.32 um, the middle channel of 8.64 um and two core
+margins of 1.08 um; and H = 2h + 61.02 um, from the spine of 58.86 um and two
+margins. The tile keeps the 1,000 MHz tile's cells at 60% utilization, so
+w x h stays about 3,560 um2. W/H = 2 gives h = 2w - 13.12 um, so w is about
+45.6 um and h about 78.1 um. The tile's core is set to 1.70 times as high as
+wide (``wide_height_over_width``), and on the tile's steps of 0.432 um and
+2.16 um the floorplan makes it 45.792 x 77.760 um (3,560.8 um2, at most
+3,597). The top is then 435.888 x 216.540 um (94,387 um2, at most 96,000),
+2.01 to 1. Two banks of 33.6 um and their gap of 1.08 um stand beside each
+tile, so the tile may not be shorter than about 68.3 um, which bounds the top
+at about 2.4 to 1.
+
+============================ ======================= =======================
+figure                       1,000 MHz grade         wide derivative
+============================ ======================= =======================
+tile                         35.424 x 101.520 um     45.792 x 77.760 um
+top                          352.944 x 264.060 um    435.888 x 216.540 um
+aspect of the top            1.34 to 1               2.01 to 1
+plain channels               4.32, 8.64, 4.32 um     4.34, 8.66, 4.34 um
+bank channels (derived)      12.53 um                12.50 um
+spine                        58.86 um                58.86 um
+============================ ======================= =======================
+
+The channel widths are those that the floorplan check measures between the
+tiles' placed boxes. The plain channels between tiles are limited to 12 um;
+the bank channels are derived from the nets that turn into the tiles and are
+reported, not bounded (R29). The structure is the 1,000 MHz grade's: two rows
+of eight tiles about a horizontal spine, tile column c holding tile 2c below
+the spine and 2c+1 above it, banks stacked in the four bank channels, and the
+power grid's straps and pitches.
+
+Pins
+~~~~
+
+The router's own pin assignment follows the netlist, so every signal pin of
+the derivative's tile and top stands at a place that the floorplan computes
+from its port name and the outline, with ``place_pin``
+(``flow/psr_tile/pins_wide.tcl``, ``flow/psr_top/pins_wide.tcl``):
+
+* tile: the SRAM read data on the east edge facing the bank, bit by bit, as
+  in the 1,000 MHz tile; ``clk`` in the middle of the north edge; each scan
+  input and output over its chain's strip; every other port on the north
+  edge in the order ``in_local``, ``in_scale``, ``in_valid``, ``in_first``,
+  ``in_nbr``, ``west_write``, ``west_index``, ``nbr_index``, ``stall``,
+  ``rst_n``, ``scan_en``, ``west_data``, ``result``, west to east, each bus
+  in bit order, on M5 tracks spread evenly over the free part of the edge
+  (clear of the power stripes, two tracks from each other pin);
+* top: release 1.0's rules. ``clk`` in the middle of the north edge over the
+  middle channel and ``hclk`` twenty M7 tracks east of it; each local row
+  column of 32 bits in bit order below its quarter of a tile column; the
+  local port's handshake, tag and scale below the middle channel; the core's
+  scan, test and reset pins over tile column 3 and AHB-Lite with
+  ``hresetn`` over tile column 4; the west and east links on the spine's
+  edges, on every other track of M4 and M6, the lower tiles' bits in the
+  lower half (tile 0 lowest), the upper tiles' bits in the upper half (tile
+  1 highest), each tile's lowest bit nearest the spine's edge, and the
+  link's valid, tag and credit between the halves.
+
+``east_data[i]``, ``east_tag[i]``, ``east_valid`` and ``east_credit`` stand
+at exactly the y and on the layer of ``west_data[i]``, ``west_tag[i]``,
+``west_valid`` and ``west_credit``, so a fabric's east port meets its east
+neighbour's west port in straight wires. The pin lists of both levels
+(``flow/psr_tile/pins_wide.tsv``, ``flow/psr_top/pins_wide.tsv``, written by
+``make BUILD=wide tile-pin-list top-pin-list`` from the routed derivative)
+go with the hand-off. The floorplan checks hold the placed pins to them and
+every west and east pair to its alignment, and ``make BUILD=wide
+tile-pin-test top-pin-test`` shows them failing on copies with one pin
+moved.
+
+Bumps
+~~~~~
+
+The bumps keep the present rule: a grid of 32.4 um centred on the die, VDD
+and VSS alternating, each on an M9 strap of its own net. On the derivative's
+die that is 13 x 6 = 78 bumps, 39 of each supply, in the bump list of the
+hand-off.
+
+Clock tree and stall
+~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its structure: the trunk comes down the middle channel to the
+spine and branches along it to one tap for each tile column, the tree
+builder balances the top's registers against the tiles' clock pins below the
+taps, and the banks are clocked about 40 ps ahead at FF (46.9 ps in the
+derivative's final layout by the flow's own timing, 42.6 ps in the
+1,000 MHz grade's). The trunk is longer by the wider die and the tiles are
+shorter; by the flow's own timing the insertion at SS is 468.6 ps against
+the 1,000 MHz grade's 489.9 ps, within 595 ps (sign-off figures in the run
+record Release 1.5).
+
+Each tile column's stall register (``stall_tile_q[c]``) drives the stall
+pins of its two tiles. On the wider die the placer left all eight registers
+by the stall logic in the middle of the die, and their outputs crossed half
+the die to the far columns: at placement the stall into tiles 14 and 15 had
++216.3 ps against release 1.2's margin of 250 ps. The derivative's flow
+therefore places each stall register in the middle of the spine between its
+tiles' stall pins before the scan stitch (``stall_registers_at_tiles``), so
+that the long wire moves to the registers' input, whose path has about
+250 ps of slack. At placement the worst stall row then had +373.1 ps. The
+speed grades keep release 1.4's placement.
+
+Power
+~~~~~
+
+The derivative's top is wider, so its buses, its broadcast and its clock
+trunk are longer. ``make power-classes`` splits the 1,000 MHz top's own
+18.66 mW in the workload of the release 1.4 run by the classes of Buffers
+added by the layout: its 2,805 repeaters take 6.07 mW, of which the west bus
+(0.87 mW), the east bus (4.23 mW) and the scale, tag, stall and control
+fan-out (0.96 mW) take 6.06 mW. Those wires run east to west, so their
+power grows with the die's width, 435.888 um against 352.944 um (+23.5%),
+by about 1.4 mW. The longer clock trunk adds 0.1 to 0.4 mW. That gives about
+20.5 mW, and the goal of the derivative's top's own cells is 21.0 mW (R31).
+The whole design's goal is the 1,000 MHz grade's 297.90 mW plus 2%, 304 mW.
+
+Closure
+~~~~~~~
+
+The derivative needed no change of threshold voltage, RTL or constraints.
+The tile routed at 61.1% utilization with the 1,000 MHz tile's cells. At
+the top two causes of misses were found and mended in the derivative's flow
+alone (run record: Wide derivative closure):
+
+* the stall registers, which placement left in the middle of the die, 170 um
+  from the far columns' tiles, placed between their tiles' stall pins
+  instead (Clock tree and stall);
+* hold at FF in flat timing on the ports' paths, which read 6.5 ps under the
+  top's own timing, because flat timing counts the port budgets from the
+  mean clock arrival over every register, the tiles' included. The ports
+  already take the largest delay cell, and larger padding margins gained
+  nothing, so the derivative's routed repairs keep 12 ps of hold in place of
+  5 ps (``route_hold_margin``). At 15 ps the hold cells would have taken
+  the top over its goal of placed cells.
+
+The figures of the release run are in the README and the run record
+"Release 1.5".
+
 Verification
 ------------
 

@@ -16,8 +16,9 @@ REPORT_TILE_SIGNOFF ?= $(REPORT_SIGNOFF)/$(TILE)$(GRADE_SUFFIX)
 REPORT_TOP_SIGNOFF ?= $(REPORT_SIGNOFF)/$(TOP)$(GRADE_SUFFIX)
 # A test can tighten the limits: REPORT_SLACK_MARGIN, CLOCK_INSERTION_LIMIT and
 # CLOCK_SKEW_LIMIT in ps, and the options of check_targets.py in TARGET_OPTIONS.
-# A speed grade and the derivative keep the tile within 62% (60% and 2 points).
-TARGET_OPTIONS ?= $(if $(BUILD),--utilization-tolerance 2)
+# A speed grade and the derivative keep the tile within 62% (60% and 2 points),
+# and the derivative's top is about 2:1 (1.9 to 2.1).
+TARGET_OPTIONS ?= $(if $(BUILD),--utilization-tolerance 2) $(if $(WIDE),--aspect 2.0 --aspect-tolerance 0.1)
 # Least stall slack into any tile, in ps (specification, Flow control and the
 # stall); a speed grade's stall must only meet timing (Speed grades), and the
 # derivative keeps the 1,000 MHz grade's margins (Wide derivative)

@@ -30,3 +30,11 @@ top_1150_run4,psr_top_1150,"detailed route, 20 ps setup margin on global routes 
 top_1150_run5,psr_top_1150,"final, scan_in setup paths false in func (sign-off --only slack)",+1.5 (sign-off),0,+4.3 (sign-off FF),--,--,--,grade_1150_closure.rst
 top_1000_r26,psr_top,"final, changed top RTL (working-build sign-off: all but record, levels and exceptions pass)",+34.4 (sign-off),0,+3.4 (sign-off FF),0,0,--,grade_1150_closure.rst
 release_d0a4b69,psr_tile psr_top psr_tile_1150 psr_top_1150,"make signoff (1,000 MHz 11 of 11; 1,150 MHz 10 of 11, scan shift stopped on the sourced SDC, passed at 7d5da51 on the same layouts), signoff run --release on four configurations (PASS), make handoff at f877a11 in a second clean clone (both grades' top LEF and bump list equal release 1.2's)",+34.4 (top) / +10.2 (top 1150),0,+3.4 (top FF; flat +4.2) / +3.3 (top 1150 FF; flat +3.3),0,0,--,release_1_4.rst
+tile_wide_run1,psr_tile_wide,"final, 45.792 x 77.760 um, pins by name (sign-off: all but record pass)",+27.7 (sign-off),0,+5.6 (sign-off FF),0,0,3560.8,wide_closure.rst
+top_wide_run1,psr_top_wide,"placement, pins by name, the speed grades' placement (stall +216.3 ps into tiles 14 and 15)",+65.3 (placed),0,--,not routed,not routed,--,wide_closure.rst
+top_wide_run2,psr_top_wide,"final, stall registers between their tiles' stall pins (stall +377.5 ps flat; flat hold -1.4 ps, 53 ends)",+23.7 (flow),0,+5.1 (flow FF),0,--,--,wide_closure.rst
+top_wide_run3,psr_top_wide,"final, port padding margin 20 ps (flat hold +2.0 ps)",+41.4 (flow),0,+5.3 (flow FF),--,--,--,wide_closure.rst
+top_wide_run4,psr_top_wide,"final, port padding margin 30 ps (flat hold +0.9 ps; dropped)",+40.4 (flow),0,+5.4 (flow FF),--,--,--,wide_closure.rst
+top_wide_run5,psr_top_wide,"final, routed hold margin 10 ps (flat hold +3.5 ps, +1.4 ps with sign-off's extraction)",+24.9 (flow),0,+10.0 (flow FF),--,--,--,wide_closure.rst
+top_wide_run6,psr_top_wide,"final, routed hold margin 15 ps (22,635 cells; dropped)",+24.5 (flow),0,+15.1 (flow FF),--,--,--,wide_closure.rst
+top_wide_run7,psr_top_wide,"final, routed hold margin 12 ps (flat hold +6.8 ps)",+25.6 (flow),0,+12.0 (flow FF),0,--,--,wide_closure.rst

@@ -31,6 +31,22 @@ psr_tile_1150,setup_slack_ns,0.018042
 psr_tile_1150,synth_cells,10956
 psr_tile_1150,timed_endpoints,11348
 psr_tile_1150,wire_length_um,57570.7
+psr_tile_wide,bench_merge_latency_cycles,13
+psr_tile_wide,bench_merge_rate_pct,100
+psr_tile_wide,bench_workload_end_ns,3058
+psr_tile_wide,bench_workload_start_ns,229
+psr_tile_wide,cell_area_um2,2074.56
+psr_tile_wide,core_area_um2,3428.52
+psr_tile_wide,die_area_um2,3560.79
+psr_tile_wide,excepted_endpoints,0
+psr_tile_wide,exceptions,2
+psr_tile_wide,hold_slack_ns,0.005638
+psr_tile_wide,period_ns,1
+psr_tile_wide,power_mw,6.88531
+psr_tile_wide,setup_slack_ns,0.027706
+psr_tile_wide,synth_cells,10956
+psr_tile_wide,timed_endpoints,11348
+psr_tile_wide,wire_length_um,54857
 psr_top,bench_merge_latency_cycles,13
 psr_top,bench_merge_rate_pct,100
 psr_top,bench_workload_end_ns,3058
@@ -83,3 +99,21 @@ psr_top_west_order,setup_slack_ns,0.03807
 psr_top_west_order,synth_cells,9387
 psr_top_west_order,timed_endpoints,27949
 psr_top_west_order,wire_length_um,738044
+psr_top_wide,bench_merge_latency_cycles,13
+psr_top_wide,bench_merge_rate_pct,100
+psr_top_wide,bench_workload_end_ns,3058
+psr_top_wide,bench_workload_start_ns,229
+psr_top_wide,cell_area_um2,2673.48
+psr_top_wide,core_area_um2,24475.3
+psr_top_wide,die_area_um2,94387.2
+psr_top_wide,excepted_endpoints,518
+psr_top_wide,exceptions,16
+psr_top_wide,hold_slack_ns,0.001594
+psr_top_wide,max_delays_ns,1
+psr_top_wide,period_ns,1
+psr_top_wide,power_mw,298.949
+psr_top_wide,setup_slack_ns,0.036742
+psr_top_wide,synth_cells,9330
+psr_top_wide,timed_endpoints,27965
+psr_top_wide,top_cells_power_mw,20.2249
+psr_top_wide,wire_length_um,805344

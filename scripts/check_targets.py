@@ -118,8 +118,8 @@ def check_outline(check, args):
         check.fail(f"the die has {design['die_corners']} corners, not a rectangle")
     if width <= height:
         check.fail("the long side runs north to south")
-    if abs(ratio - floorplan.TOP_ASPECT) > args.aspect_tolerance:
-        check.fail(f"aspect ratio {ratio:.2f} is more than {args.aspect_tolerance:g} off {floorplan.TOP_ASPECT:g}")
+    if abs(ratio - args.aspect) > args.aspect_tolerance + 1e-9:
+        check.fail(f"aspect ratio {ratio:.2f} is more than {args.aspect_tolerance:g} off {args.aspect:g}")
 
 
 def read_drops(path):
@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT_PCT, help="percent of cells")
     parser.add_argument("--utilization-tolerance", type=float, default=100.0 * floorplan.UTILIZATION_TOLERANCE,
                         help="points either side of the target")
+    parser.add_argument("--aspect", type=float, default=floorplan.TOP_ASPECT, help="the top's target aspect ratio")
     parser.add_argument("--aspect-tolerance", type=float, default=floorplan.TOP_ASPECT_TOLERANCE)
     parser.add_argument("--ir-limit", type=float, default=IR_DROP_LIMIT_PCT, help="percent of the supply, per rail")
     args = parser.parse_args()

@@ -83,8 +83,8 @@ build_signoff() {
     failed=0
     failures=()
     step "tile to GDS$in" make BUILD=$build tile-final tile-abstract
-    step "tile sign-off$in" signoff_step $logs/psr_tile$suffix.log signoff/psr_tile$suffix.toml "${release[@]}"
     step "top to GDS$in" make BUILD=$build top-final
+    step "tile sign-off$in" signoff_step $logs/psr_tile$suffix.log signoff/psr_tile$suffix.toml "${release[@]}"
     step "top sign-off$in" top_slot signoff_step $logs/psr_top$suffix.log signoff/psr_top$suffix.toml "${release[@]}"
     step "flat timing, stall and clock reports$in" make BUILD=$build -k reports REPORT_LAYOUT=final
     step "scan shift$in" make BUILD=$build scan-shift
