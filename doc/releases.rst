@@ -87,6 +87,13 @@ line and branch coverage, top              at least 90%          100%, 99.4%    
 DRC, LVS, routing                          clean                 clean                clean
 ========================================== ===================== ==================== ====================
 
+Correction, found in release 1.5's run: the 1,000 MHz grade's static drop in
+this table (1.25% and 1.29%, the top's 0.99% and 1.00%) is not what the
+release run's own targets check gave. That check, in the log of the release
+run, gave 1.30% VDD and 1.35% VSS, the top's share 1.04% and 1.06% (its
+sign-off report: 1.06%); release 1.5's run, on the same layouts, gives the
+same. Every limit is met either way.
+
 The 1,150 MHz grade times ``hclk`` at 1.738 ns, twice its core period, as
 the bench runs it, and its SDC makes the setup paths from ``scan_in`` false
 in ``func``, where a scan input reaches only SI pins (specification, Speed

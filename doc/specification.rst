@@ -1256,6 +1256,10 @@ power grows with the die's width, 435.888 um against 352.944 um (+23.5%),
 by about 1.4 mW. The longer clock trunk adds 0.1 to 0.4 mW. That gives about
 20.5 mW, and the goal of the derivative's top's own cells is 21.0 mW (R31).
 The whole design's goal is the 1,000 MHz grade's 297.90 mW plus 2%, 304 mW.
+In the release run the derivative's top's own cells took 20.22 mW: the
+repeaters 1.48 mW more than the 1,000 MHz top's, the hold cells 0.14 mW
+more with the larger routed hold margin (Closure), and the clock tree
+0.17 mW less, since the tiles are shorter (run record: Release 1.5).
 
 Closure
 ~~~~~~~
@@ -1268,13 +1272,20 @@ alone (run record: Wide derivative closure):
 * the stall registers, which placement left in the middle of the die, 170 um
   from the far columns' tiles, placed between their tiles' stall pins
   instead (Clock tree and stall);
-* hold at FF in flat timing on the ports' paths, which read 6.5 ps under the
-  top's own timing, because flat timing counts the port budgets from the
-  mean clock arrival over every register, the tiles' included. The ports
-  already take the largest delay cell, and larger padding margins gained
-  nothing, so the derivative's routed repairs keep 12 ps of hold in place of
-  5 ps (``route_hold_margin``). At 15 ps the hold cells would have taken
-  the top over its goal of placed cells.
+* hold at FF on the ports' paths, which flat timing and sign-off read
+  about 6.5 and 10 ps under the flow's own timing. The port budgets count
+  from the register nearest the mean clock arrival, and the flow's sessions
+  load both corners, where that is another register than with FF alone, as
+  sign-off and flat timing run: on the final layout the reference arrives
+  13.7 ps later at FF with both corners loaded (235.9 against 222.2 ps), so
+  the flow reads ``loc_data[285]``'s hold at +12.5 ps where FF alone reads
+  -1.2 ps with the flow's extraction and sign-off +1.6 ps with its own. The
+  ports already take the largest delay cell, and larger padding margins
+  gained nothing, so the derivative's routed repairs keep 12 ps of hold in
+  place of 5 ps (``route_hold_margin``). At 15 ps the hold cells would have
+  taken the top over its goal of placed cells. Padding the ports against
+  the reference that FF alone gives is left open: the top's hold at FF in
+  sign-off is +1.6 ps.
 
 The figures of the release run are in the README and the run record
 "Release 1.5".

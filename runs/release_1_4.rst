@@ -155,3 +155,8 @@ only, the SRAM views are typical only, crosstalk was not analyzed, and the
 capture mode is not timed. The scan inputs' setup paths in ``func`` are
 false in the grade's SDC, proven by ``make scan-in-fanout``, not by a
 simulation.
+
+Correction (release 1.5): the 1,000 MHz grade's static drop in the figures
+above (1.25% VDD, 1.29% VSS) is not what this run's targets check gave,
+which was 1.30% VDD and 1.35% VSS (top 1.04% and 1.06%, tile 0.26% and
+0.29%), as release 1.5's run on the same layouts gives again.

@@ -38,3 +38,4 @@ top_wide_run4,psr_top_wide,"final, port padding margin 30 ps (flat hold +0.9 ps;
 top_wide_run5,psr_top_wide,"final, routed hold margin 10 ps (flat hold +3.5 ps, +1.4 ps with sign-off's extraction)",+24.9 (flow),0,+10.0 (flow FF),--,--,--,wide_closure.rst
 top_wide_run6,psr_top_wide,"final, routed hold margin 15 ps (22,635 cells; dropped)",+24.5 (flow),0,+15.1 (flow FF),--,--,--,wide_closure.rst
 top_wide_run7,psr_top_wide,"final, routed hold margin 12 ps (flat hold +6.8 ps)",+25.6 (flow),0,+12.0 (flow FF),0,--,--,wide_closure.rst
+release_2d1573f,psr_tile psr_top psr_tile_1150 psr_top_1150 psr_tile_wide psr_top_wide,"make signoff in a clean clone (6 of 6: three builds 11 of 11 each, wide signed off with --release; make handoff for every build; make release-kept 52 of 52 files equal release 1.4's)",+34.4 (top) / +10.2 (top 1150) / +36.7 (top wide),0,+3.4 / +3.3 / +1.6 (tops FF; flat +4.2 / +3.3 / +3.3),0,0,--,release_1_5.rst

@@ -64,8 +64,7 @@ middle, so it takes the long wire. The worst stall row at placement rose to
 Run 2's flat timing at FF found 53 ports' hold paths under zero (worst
 -1.4 ps, ``loc_data[262]`` into ``p0_data[262]``) where the top's own timing
 read +5.1 ps. The port budgets count from the register nearest the mean
-clock arrival, which in flat timing is the mean over every register, the
-tiles' included. Runs 3 and 4 raised the margin to which the ports are
+clock arrival. Runs 3 and 4 raised the margin to which the ports are
 padded; the worst flat path moved to the west port registers near the west
 edge, whose clock arrives latest, and did not improve, because those ports
 already take the largest delay cell (HB4xp67, 37.6 ps) and the rest of their
@@ -76,7 +75,19 @@ top's own, and on run 5 sign-off's extraction read 2.1 ps under the flow's
 which with the placed cells of the 1,000 MHz top about 1,900 under the
 flow's count would have left about 20,400 placed cells, over the goal of
 19,800. Run 7, at 12 ps, is the layout signed off; the padding margin is
-back at 10 ps.
+back at 10 ps. Its sign-off read the top's hold at FF at +1.6 ps
+(``loc_data[285]`` into ``p0_data[285]``), where the flow had read +12.0 ps.
+
+A probe on run 7's final layout then found the cause of the gap (timing of
+``loc_data[285]`` on the flow's extraction, one session with both corners
+loaded and one with FF alone): the register that the port budgets count
+from, the one nearest the mean clock arrival, is another with both corners
+loaded, as in every flow session, than with FF alone, as sign-off and flat
+timing run. Its arrival at FF is 235.9 ps in the first and 222.2 ps in the
+second, and the path's hold slack +12.5 ps and -1.2 ps. The flow's port
+padding and hold repair therefore aim at a reference 13.7 ps late on this
+layout. Padding against the reference of FF alone was not tried; the
+raised routed margin stands in for it.
 
 The release run's figures of the tile and of run 7 are in the run record
 "Release 1.5".
