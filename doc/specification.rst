@@ -1160,13 +1160,15 @@ figure                       1,000 MHz grade         wide derivative
 tile                         35.424 x 101.520 um     45.792 x 77.760 um
 top                          352.944 x 264.060 um    435.888 x 216.540 um
 aspect of the top            1.34 to 1               2.01 to 1
-plain channels               4.32, 8.64, 4.32 um     4.34, 8.66, 4.34 um
-bank channels (derived)      12.53 um                12.50 um
+plain channels               4.34, 8.66, 4.34 um     4.34, 8.66, 4.34 um
+bank channels (derived)      12.50 um                12.50 um
 spine                        58.86 um                58.86 um
 ============================ ======================= =======================
 
 The channel widths are those that the floorplan check measures between the
-tiles' placed boxes. The plain channels between tiles are limited to 12 um;
+tiles' placed boxes, in both builds; the floorplan derives 4.32, 8.64 and
+12.528 um, and the tiles' placement on the site grid adds or takes the
+rest. The plain channels between tiles are limited to 12 um;
 the bank channels are derived from the nets that turn into the tiles and are
 reported, not bounded (R29). The structure is the 1,000 MHz grade's: two rows
 of eight tiles about a horizontal spine, tile column c holding tile 2c below
