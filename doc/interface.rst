@@ -82,7 +82,12 @@ is a multiple of four. A write takes effect at the edge that ends its data
 phase, so a read in the next transfer returns the new value. We give every
 write one wait state, because two of the refusal rules below look at
 ``ahb_wdata``, which arrives only in the data phase, and ``ahb_readyout`` is
-driven from a register.
+driven from a register. A write that sets ``CTRL.ENABLE`` while it is 0 gets
+more wait states until the core is seen with its enable low, so that the core
+captures the values written before (specification, Configuration and enable):
+up to six when it follows a disable at once, and up to eight when its address
+phase is in the first cycle after ``hresetn`` is released. The bench measures
+four and six with the clocks of either grade.
 
 A transfer gets a two-cycle ERROR response (``ahb_readyout`` 0 with
 ``ahb_resp`` 1, then both 1) and changes nothing when:
@@ -135,6 +140,12 @@ Bits not listed are reserved, read as 0 and must be written as 0. A field
 marked (1.3) appears in release 1.3, and in releases 1.0 to 1.2 its bits are
 reserved.
 
+The core captures a copy of ``CHAIN.FIRST`` and ``SLICES``, not the registers
+(specification, Configuration and enable). The registers take their reset
+values at the AHB reset, and reads return them from then on. The copy has no
+reset: it keeps the values written before the AHB reset until the core is seen
+with its enable low, and then follows the registers again.
+
 ``STATUS.CORE_RESET`` is the core reset as seen in ``hclk``. ``RUNNING`` is
 the core's captured enable. ``IDLE`` is 1 when no row is in P0 to R. The
 error bits ``ORDER``, ``OVERFLOW``, ``WEST_UNEXPECTED`` and ``CREDIT`` are the
@@ -152,6 +163,9 @@ is kept.
 ``REVISION`` is the revision of the register map and of the function behind
 it. It steps when software can see a change, and a new layout or a speed
 grade of the same function keeps it, so both grades of release 1.4 read 3.
+Release 1.6 keeps it too: its copy of the configuration changes no register
+and no result of a capture that software asks for, and adds only wait states
+to a write that sets ``CTRL.ENABLE``.
 Releases 1.0 to 1.2 read 0x00061610.
 
 Where requests meet
@@ -167,11 +181,24 @@ at E, and the two reads sample the core at different edges.
 =============================================== ==========================================
 case                                            outcome
 =============================================== ==========================================
-AHB write of ``CHAIN`` or ``SLICES`` while the  refused with ERROR, so the core never
-core may be reading them                        captures a value that is changing
+AHB write of ``CHAIN`` or ``SLICES`` while      refused with ERROR
+``CTRL.ENABLE`` is 1
+AHB write of ``CHAIN`` or ``SLICES`` just after the registers change at once; the copy
+``CTRL.ENABLE`` is cleared, while the core may  that the core captures follows once the
+still see the enable                            core is seen with its enable low, so the
+                                                core never captures a value that is
+                                                changing
 ``CTRL.ENABLE`` cleared while the core is       either order: if the capture happened,
 about to capture                                the fabric runs and then stops at the next
                                                 synchronized 0 and drains
+a lone ``hresetn`` just after ``CTRL.ENABLE``   as a disable at that moment: the core
+is set                                          captures nothing, or the values written
+                                                before the reset, which the copy keeps,
+                                                and then runs and stops; the registers
+                                                read their reset values
+``CTRL.ENABLE`` set soon after a disable or     the write waits until the core is seen
+an AHB reset                                    with its enable low, then the copy holds
+                                                the registers' values
 ``CTRL.ENABLE`` set while rows still drain      capture waits until the pipeline is empty
 a west row arrives in the cycle in which its    the row takes the freed entry, no overflow
 entry is freed

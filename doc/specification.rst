@@ -269,12 +269,14 @@ Configuration and enable
 ``CTRL``, ``CHAIN`` and ``SLICES[0..3]`` live in the AHB clock domain
 (``hclk``). ``CHAIN`` and ``SLICES`` can be written only while
 ``CTRL.ENABLE`` is 0. ``CTRL.ENABLE`` reaches the core through a two-flop
-synchronizer. The core side is running while its captured enable is set:
+synchronizer. The core does not read ``CHAIN`` and ``SLICES`` themselves but a
+copy of ``CHAIN.FIRST`` and ``SLICES``, kept in ``hclk`` beside them. The core
+side is running while its captured enable is set:
 
 * When the synchronized enable is 1, the fabric is not running and the
-  pipeline is empty (no valid row in P0 to R), the core captures ``CHAIN``
-  and ``SLICES``, clears the arrival counters and the sticky errors, and
-  starts running at that edge.
+  pipeline is empty (no valid row in P0 to R), the core captures the copy,
+  clears the arrival counters and the sticky errors, and starts running at
+  that edge.
 * When the synchronized enable is 0, the fabric stops running at the next
   edge.
 
@@ -283,12 +285,43 @@ running, but rows already taken go on to the east port or the SRAM, so the
 pipeline drains and the next configuration can be captured. ``CTRL.ENABLE``
 is not a stall condition. A last-slice row that waits in P1 for a west row
 that never comes keeps the pipeline from emptying, and then only a core reset
-lets a new configuration be captured. A lone ``hresetn`` clears ``CTRL.ENABLE`` and has
-the same effect as a disable.
+lets a new configuration be captured.
 
-The captured values are held data of a qualified crossing: they were written
-at least one AHB transfer before ``CTRL.ENABLE`` was set and cannot change
-while it is set.
+The copy follows the registers only while the core is seen with its enable
+low. A four-phase handshake tells the AHB side so: it raises a configuration
+request while ``CTRL.ENABLE`` is 0 and the previous acknowledge is seen low,
+and the core acknowledges while its synchronized enable is 0. Request and
+acknowledge each cross through a two-flop synchronizer. The request rises at
+least one ``hclk`` edge after the enable fell, so the enable's synchronizer
+has sampled 0 by the edge at which the request's first stage reads 1, and an
+acknowledge never answers an enable that the core can still see as 1. While
+the acknowledge is seen and ``CTRL.ENABLE`` is 0, the copy takes the
+registers' values at every ``hclk`` edge; otherwise it holds them. So the copy
+never changes while the synchronized enable can be 1, and the capture and
+every register that reads the configuration at the capture edge see values
+that stand still:
+
+* A write that sets ``CTRL.ENABLE`` waits in its data phase until the copy
+  follows the registers, so the core captures the values written before the
+  enable. The request needs one ``hclk`` edge, its synchronizer and the
+  acknowledge three ``clk`` edges, and the acknowledge's synchronizer two
+  ``hclk`` edges, so a write that follows a disable at once gets up to six
+  wait states, and one in the first cycle after the release of ``hresetn``,
+  which also waits for the reset synchronizer, up to eight (interface,
+  AHB-Lite port).
+* A write of ``CHAIN`` or ``SLICES`` just after ``CTRL.ENABLE`` is cleared
+  takes effect in the registers at once. A capture that the old enable still
+  makes, for instance when the pipeline drains in those cycles, takes the
+  copy, which holds the values of before the write; the fabric runs and stops.
+* A lone ``hresetn`` clears ``CTRL.ENABLE`` and returns ``CHAIN`` and
+  ``SLICES`` to their reset values, and has the same effect as a disable. The
+  copy has no reset: it keeps the values written before the reset until the
+  core is seen with its enable low, so a capture that the enable of before
+  still makes takes those values, runs and stops.
+
+The captured values are held data of a qualified crossing: the copy is held
+while the synchronized enable can be 1, and the capture registers it in
+``clk``.
 
 Errors and counters
 -------------------
@@ -362,8 +395,10 @@ core captures the configuration again once it leaves reset.
 
 The AHB reset ``hresetn`` alone returns the AHB registers to their reset
 values (so ``CTRL.ENABLE`` falls and the core drains and stops), and the AHB
-side of the read handshake to idle. The core keeps its counters, errors and
-store.
+side of the read handshake and of the configuration handshake to idle. The
+copy of ``CHAIN.FIRST`` and ``SLICES`` that the core captures keeps its values
+until the core is seen with its enable low (Configuration and enable). The
+core keeps its counters, errors and store.
 
 The minimum lengths are set by what each reset must clear:
 
@@ -392,19 +427,23 @@ Clocks and crossings
 ``shift``. ``hclk`` is the fabric clock of the AHB port, 500 MHz in ``func``,
 asynchronous to ``clk``, and 100 MHz in ``shift``. The crossings are:
 
-=================== ============ ===========================================
-signal              scheme       notes
-=================== ============ ===========================================
-CTRL.ENABLE         synchronizer two flops into ``clk``
-CHAIN, SLICES       qualified    captured when the synchronized enable rises
-read request        synchronizer level of a four-phase handshake into ``clk``
-read select         qualified    held by the AHB side while the request is up
-read acknowledge    synchronizer level back into ``hclk``
-read data           qualified    held by the core while the acknowledge is up
-core reset state    synchronizer into ``hclk``, for ``STATUS.CORE_RESET``
-``rst_n``           reset        synchronizer in ``clk``
-``hresetn``         reset        synchronizer in ``hclk``
-=================== ============ ===========================================
+===================== ============ ============================================
+signal                scheme       notes
+===================== ============ ============================================
+CTRL.ENABLE           synchronizer two flops into ``clk``
+copy of CHAIN, SLICES qualified    held while the synchronized enable can be 1,
+                                   captured when it rises (Configuration and
+                                   enable)
+config request        synchronizer level of a four-phase handshake into ``clk``
+config acknowledge    synchronizer level back into ``hclk``
+read request          synchronizer level of a four-phase handshake into ``clk``
+read select           qualified    held by the AHB side while the request is up
+read acknowledge      synchronizer level back into ``hclk``
+read data             qualified    held by the core while the acknowledge is up
+core reset state      synchronizer into ``hclk``, for ``STATUS.CORE_RESET``
+``rst_n``             reset        synchronizer in ``clk``
+``hresetn``           reset        synchronizer in ``hclk``
+===================== ============ ============================================
 
 Every crossing path is bounded to 1.0 ns by the specification's limit.
 

@@ -146,24 +146,38 @@ handoff-arcs: $(HANDOFF)/MANIFEST.tsv scripts/handoff_arcs.tcl scripts/flat_desi
 	done
 	python3 scripts/handoff_arcs.py $(HANDOFF_ARCS)
 
-# Release 1.4's layouts and hand-off views, which the 1,000 MHz and 1,150 MHz
-# builds keep byte for byte: the final DEF and GDS of both levels and every
-# view of each grade's manifest (flow/release_1_4.sha256, written by
-# scripts/release_checksums.py from a build of release 1.4)
+# Release 1.4's tile layouts and tile hand-off views, which the 1,000 MHz and
+# 1,150 MHz builds keep byte for byte: the final DEF and GDS of the tile and
+# every tile view of each grade's manifest (flow/release_1_4.sha256, written by
+# scripts/release_checksums.py from a build of release 1.4, whose top rows the
+# check leaves out, since release 1.6 lays out the tops again)
 RELEASE_KEPT := flow/release_1_4.sha256
 RELEASE_KEPT_TEST := build/release_kept_test
 
 .PHONY: release-kept release-kept-test
 release-kept:
-	python3 scripts/release_checksums.py check --build build --list $(RELEASE_KEPT)
+	python3 scripts/release_checksums.py check --build build --list $(RELEASE_KEPT) --level tile
 
 # The comparison must pass on a file with its listed checksum and fail on the
-# same file with one byte changed, and on a missing file.
+# same file with one byte changed, and on a missing file; with --level tile it
+# must pass a changed file of the top and fail a changed file of the tile.
 release-kept-test:
-	@rm -rf $(RELEASE_KEPT_TEST) && mkdir -p $(RELEASE_KEPT_TEST)/build/handoff
+	@rm -rf $(RELEASE_KEPT_TEST) && mkdir -p $(RELEASE_KEPT_TEST)/build/handoff/psr_tile $(RELEASE_KEPT_TEST)/build/handoff/psr_top
 	@printf 'VDD 16.2 16.2\n' > $(RELEASE_KEPT_TEST)/build/handoff/bumps.tsv
-	@(echo "# test list"; cd $(RELEASE_KEPT_TEST)/build && sha256sum handoff/bumps.tsv) > $(RELEASE_KEPT_TEST)/list
+	@printf 'tile\n' > $(RELEASE_KEPT_TEST)/build/handoff/psr_tile/psr_tile.v
+	@printf 'top\n' > $(RELEASE_KEPT_TEST)/build/handoff/psr_top/psr_top.v
+	@(echo "# test list"; cd $(RELEASE_KEPT_TEST)/build && sha256sum handoff/bumps.tsv \
+		handoff/psr_tile/psr_tile.v handoff/psr_top/psr_top.v) > $(RELEASE_KEPT_TEST)/list
 	python3 scripts/release_checksums.py check --build $(RELEASE_KEPT_TEST)/build --list $(RELEASE_KEPT_TEST)/list
+	@printf 'top changed\n' > $(RELEASE_KEPT_TEST)/build/handoff/psr_top/psr_top.v
+	python3 scripts/release_checksums.py check --build $(RELEASE_KEPT_TEST)/build --list $(RELEASE_KEPT_TEST)/list \
+		--level tile
+	@printf 'tile changed\n' > $(RELEASE_KEPT_TEST)/build/handoff/psr_tile/psr_tile.v
+	@if python3 scripts/release_checksums.py check --build $(RELEASE_KEPT_TEST)/build --list $(RELEASE_KEPT_TEST)/list \
+		--level tile > $(RELEASE_KEPT_TEST)/tile.log; then cat $(RELEASE_KEPT_TEST)/tile.log; \
+		echo "release-kept-test: the tile comparison passed a changed tile file"; exit 1; fi
+	@grep -q "^DIFFERS handoff/psr_tile/psr_tile.v" $(RELEASE_KEPT_TEST)/tile.log || \
+		{ echo "release-kept-test: no DIFFERS line for the tile"; exit 1; }
 	@sed -i 's/16.2 16.2/16.2 16.3/' $(RELEASE_KEPT_TEST)/build/handoff/bumps.tsv
 	@if python3 scripts/release_checksums.py check --build $(RELEASE_KEPT_TEST)/build --list $(RELEASE_KEPT_TEST)/list \
 		> $(RELEASE_KEPT_TEST)/changed.log; then cat $(RELEASE_KEPT_TEST)/changed.log; \
@@ -174,4 +188,4 @@ release-kept-test:
 		> $(RELEASE_KEPT_TEST)/missing.log; then cat $(RELEASE_KEPT_TEST)/missing.log; \
 		echo "release-kept-test: the comparison passed a missing file"; exit 1; fi
 	@grep -q "^MISSING handoff/bumps.tsv" $(RELEASE_KEPT_TEST)/missing.log || { echo "release-kept-test: no MISSING line"; exit 1; }
-	@echo "release-kept-test: the comparison passes the listed file and fails it changed or missing, as it must"
+	@echo "release-kept-test: the comparison passes the listed files, fails one changed or missing, and with --level tile passes a changed top file and fails a changed tile file, as it must"

@@ -4,7 +4,9 @@
 // can be checked, and reads of STATUS and the counters wait for a four-phase
 // handshake with the core. The address-phase register runs on the hresetn pin,
 // so a transfer that arrives while the internal reset is still held is kept
-// and answered once that reset has ended.
+// and answered once that reset has ended. The core captures a copy of
+// CHAIN.FIRST and SLICES that follows the registers only while a second
+// four-phase handshake shows the core's synchronized enable low.
 module psr_regs
   import psr_pkg::*;
 #(
@@ -31,7 +33,7 @@ module psr_regs
   // Configuration to the core
   output logic                                    enable_sync,
   output logic                                    chain_first,
-  output logic [SLOTS-1:0][SLICES_FIELD_BITS-1:0] slices,
+  output logic [SLOTS-1:0][SLICES_FIELD_BITS-1:0] core_slices,
 
   // Read handshake with the core
   output logic                                    read_request_sync,
@@ -101,6 +103,48 @@ module psr_regs
   );
 
   assign core_reset = !core_out_of_reset;
+
+  // Configuration handshake
+  // The AHB side raises the request while CTRL.ENABLE is 0 and the previous
+  // acknowledge is seen low. The core acknowledges while its synchronized
+  // enable is 0. A request rises at least one hclk edge after the enable
+  // fell, so the enable's synchronizer has sampled 0 by the edge at which the
+  // request's first stage reads 1, and an acknowledge never answers an enable
+  // that the core can still see as 1. While the acknowledge is seen and the
+  // enable is still 0, the core's enable stays 0, so the copy may change.
+  logic config_request;
+  logic config_request_sync;
+  logic config_ack;
+  logic config_ack_sync;
+  logic config_free;
+
+  psr_sync #(.WIDTH(1)) u_config_request_sync (
+    .clk(clk),
+    .in(config_request),
+    .out(config_request_sync)
+  );
+
+  // No reset: the request is reset, so the acknowledge is defined two clk
+  // edges after it.
+  always_ff @(posedge clk) begin
+    config_ack <= config_request_sync && !enable_sync;
+  end
+
+  psr_sync #(.WIDTH(1)) u_config_ack_sync (
+    .clk(hclk),
+    .in(config_ack),
+    .out(config_ack_sync)
+  );
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_rst_n) begin
+      config_request <= 1'b0;
+    end else begin
+      config_request <= !ctrl_enable && (config_request || !config_ack_sync);
+    end
+  end
+
+  assign config_free = config_request && config_ack_sync && !ctrl_enable;
 
   // Request of this edge
   // A held transfer is replayed from the address-phase register once the
@@ -177,6 +221,12 @@ module psr_regs
     end
   end
 
+  // A write that sets CTRL.ENABLE waits in its data phase until the core is
+  // seen with the enable low, so the copy is current when the core captures.
+  logic enable_wait;
+
+  assign enable_wait = target_word == WORD_CTRL && ahb_wdata[0] && !ctrl_enable && !config_free;
+
   // Register file
   // The write is applied at the edge that ends its data phase. The next
   // values also feed the read select, so a read taken at that edge returns
@@ -184,6 +234,7 @@ module psr_regs
   logic       write_apply;
   logic [1:0] chain;
   logic [1:0] chain_next;
+  logic [SLICES_FIELD_BITS-1:0] slices [SLOTS];
   logic [SLICES_FIELD_BITS-1:0] slices_next [SLOTS];
 
   assign write_apply = phase == PHASE_WRITE_DONE;
@@ -219,7 +270,19 @@ module psr_regs
     end
   end
 
-  assign chain_first = chain[0];
+  // Copy that the core captures
+  // It takes the registers' next values at every edge at which the core is
+  // seen with the enable low, and holds them otherwise, also through an AHB
+  // reset. It has no reset: a write that sets CTRL.ENABLE waits until it has
+  // followed the registers.
+  always_ff @(posedge hclk) begin
+    if (config_free) begin
+      chain_first <= chain_next[0];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        core_slices[slot] <= slices_next[slot];
+      end
+    end
+  end
 
   // AHB-side read value
   logic [31:0] register_value;
@@ -250,9 +313,15 @@ module psr_regs
     end else begin
       case (phase)
         PHASE_WRITE_CHECK: begin
-          phase <= write_bad ? PHASE_ERROR_FIRST : PHASE_WRITE_DONE;
-          ahb_readyout <= !write_bad;
-          ahb_resp <= write_bad;
+          if (write_bad) begin
+            phase <= PHASE_ERROR_FIRST;
+            ahb_readyout <= 1'b0;
+            ahb_resp <= 1'b1;
+          end else if (!enable_wait) begin
+            phase <= PHASE_WRITE_DONE;
+            ahb_readyout <= 1'b1;
+            ahb_resp <= 1'b0;
+          end
         end
 
         PHASE_ERROR_FIRST: begin

@@ -304,7 +304,7 @@ module psr_top
     .ahb_resp(ahb_resp),
     .enable_sync(enable_sync),
     .chain_first(chain_first),
-    .slices(slices),
+    .core_slices(slices),
     .read_request_sync(read_request_sync),
     .read_select(read_select),
     .read_ack(read_ack),

@@ -2,13 +2,15 @@
 """SHA-256 of a release's layouts and hand-off views, and a build held to them.
 
   release_checksums.py write --build DIR --release NAME --source TEXT -o LIST
-  release_checksums.py check --build DIR --list LIST
+  release_checksums.py check --build DIR --list LIST [--level tile]
 
 The files are, for each build named in BUILDS, the final DEF and GDS of the
 tile and the top and every view that the build's hand-off manifest lists
 (the manifest itself names the commit and is left out). A row of the list is
 'SHA-256  path', the path relative to the build folder. 'check' fails unless
 every listed file exists with the listed checksum, and says which do not.
+With --level tile it holds only the tile's files (its DEF, GDS and hand-off
+views) to the list, for a release that lays out the top again.
 """
 
 import argparse
@@ -88,8 +90,16 @@ def read_list(path):
     return rows
 
 
+def tile_file(name):
+    return name.startswith("psr_tile") or "/psr_tile/" in name
+
+
 def check(args):
     rows = read_list(args.list)
+    if args.level == "tile":
+        rows = [row for row in rows if tile_file(row[1])]
+        if not rows:
+            raise SystemExit(f"release_checksums: {args.list} lists no file of the tile")
     same = 0
     for digest, name in rows:
         full = os.path.join(args.build, name)
@@ -101,7 +111,8 @@ def check(args):
             same += 1
             print(f"OK {name}")
     verdict = "passed" if same == len(rows) else "failed"
-    print(f"release_checksums: {same} of {len(rows)} files equal {args.list}; {verdict}")
+    what = "files of the tile" if args.level == "tile" else "files"
+    print(f"release_checksums: {same} of {len(rows)} {what} equal {args.list}; {verdict}")
     return 0 if same == len(rows) else 1
 
 
@@ -116,6 +127,7 @@ def main():
     checker = commands.add_parser("check")
     checker.add_argument("--build", required=True)
     checker.add_argument("--list", required=True)
+    checker.add_argument("--level", choices=["tile"], help="hold only the tile's files to the list")
     args = parser.parse_args()
     return write(args) if args.command == "write" else check(args)
 

@@ -2,7 +2,9 @@
 # Whole sign-off from a clean checkout: both levels of every build (the two
 # speed grades and the wide derivative) to GDS, the sign-off command at each
 # level, the project's own reports and checks, then the hand-off views of
-# every build and the comparison with release 1.4's checksums.
+# every build and the comparison of the speed grades' tiles with release
+# 1.4's checksums. With SIGNOFF_RECORD=1 each sign-off run also renews its
+# rows of runs/signoff.csv (signoff run --record).
 # Every step runs even after a failure, and the last line counts them.
 
 cd "$(dirname "$0")/.." || exit 2
@@ -32,7 +34,9 @@ signoff_step() {
     local log=$1
     shift
     mkdir -p "$(dirname "$log")"
-    signoff run "$@" > "$log" 2>&1
+    local record=()
+    [ "${SIGNOFF_RECORD:-}" = 1 ] && record=(--record)
+    signoff run "$@" "${record[@]}" > "$log" 2>&1
     local status=$?
     tail -40 "$log"
     [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PASS"
@@ -71,10 +75,11 @@ build_signoff() {
         *) in=" ($build MHz)" ;;
     esac
     local floorplan_targets="tile-check-floorplan top-check-floorplan tile-pin-test"
-    # The derivative is signed off with the release bars, where nothing may
-    # be open; the speed grades' layouts are release 1.4's, which make
-    # release-kept shows by checksum.
+    # Every top and the derivative's tile are signed off with the release
+    # bars, where nothing may be open; the speed grades' tiles are release
+    # 1.4's, whose release runs passed, as make release-kept shows by checksum.
     local release=()
+    local release_top=(--release)
     if [ "$build" = wide ]; then
         floorplan_targets="$floorplan_targets top-pin-test"
         release=(--release)
@@ -85,7 +90,7 @@ build_signoff() {
     step "tile to GDS$in" make BUILD=$build tile-final tile-abstract
     step "top to GDS$in" make BUILD=$build top-final
     step "tile sign-off$in" signoff_step $logs/psr_tile$suffix.log signoff/psr_tile$suffix.toml "${release[@]}"
-    step "top sign-off$in" top_slot signoff_step $logs/psr_top$suffix.log signoff/psr_top$suffix.toml "${release[@]}"
+    step "top sign-off$in" top_slot signoff_step $logs/psr_top$suffix.log signoff/psr_top$suffix.toml "${release_top[@]}"
     step "flat timing, stall and clock reports$in" make BUILD=$build -k reports REPORT_LAYOUT=final
     step "scan shift$in" make BUILD=$build scan-shift
     step "four-state reset check$in" make BUILD=$build xcheck
@@ -118,10 +123,10 @@ for job in "${jobs_started[@]}"; do
     cat $logs/build_$name.log
 done
 
-# Hand-off views of every build, then release 1.4's layouts and views, which
-# the 1,000 MHz and 1,150 MHz builds keep byte for byte
+# Hand-off views of every build, then release 1.4's tile layouts and tile
+# views, which the 1,000 MHz and 1,150 MHz builds keep byte for byte
 step "hand-off views of every build" make handoff
-step "release 1.4 layouts and hand-off views kept" make release-kept
+step "release 1.4 tile layouts and tile views kept" make release-kept
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

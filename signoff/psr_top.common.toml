@@ -51,13 +51,13 @@ output_ns = [0.0, 0.80]
 # Clock-domain crossings, as the specification's table of crossings gives them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ctrl_enable", "u_regs.read_request", "u_counters.read_ack", "core_rst_n"]
-reason = "two-flop synchronizers: the enable and the read request into clk, the read acknowledge and the core reset state into hclk"
+from = ["u_regs.ctrl_enable", "u_regs.read_request", "u_regs.config_request", "u_counters.read_ack", "u_regs.config_ack", "core_rst_n"]
+reason = "two-flop synchronizers: the enable, the read request and the configuration request into clk, the read acknowledge, the configuration acknowledge and the core reset state into hclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.slices", "u_regs.chain"]
-reason = "configuration is static while CTRL.ENABLE is low and is captured when the synchronized enable rises"
+from = ["u_regs.chain_first", "u_regs.core_slices"]
+reason = "the copy of CHAIN.FIRST and SLICES that the core captures changes only while CTRL.ENABLE is 0 and the configuration acknowledge shows the synchronized enable at 0, so it is held whenever the synchronized enable can be 1, also through an AHB reset"
 
 [[crossing]]
 scheme = "qualified"
