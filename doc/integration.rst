@@ -36,6 +36,12 @@ Software writes ``CHAIN`` and ``SLICES`` with ``CTRL.ENABLE`` at 0, then sets
 ``CTRL.ENABLE``. Clusters may be enabled in any order: a cluster that is not
 enabled yet parks the west rows that reach it, within its credits.
 
+A job that is stopped before its end, by a disable or a lone ``hresetn``,
+leaves west rows parked, and a capture keeps them, so the next job would
+merge them as its own rows without an error (specification, Configuration
+and enable). Reset the cores of every cluster of the chain together before
+the next job.
+
 Resets
 ------
 
@@ -44,8 +50,11 @@ together, and both ends of a link run on the same core clock, because the
 credit loop and the port budgets count core cycles of one clock. A lone core reset at one end of a link leaves the two credit counts
 out of step, which the link cannot repair. The fabric then drops west rows
 that find no free entry and sets ``STATUS.OVERFLOW``, or runs with too few
-credits. The minimum reset lengths are in the specification (Resets). Both
-clocks must run while either reset is asserted.
+credits. The minimum reset lengths are in the specification (Resets): ``rst_n``
+at least 16 cycles of ``clk`` and 8 of ``hclk``, ``hresetn`` at least 4 of
+``hclk``. Both clocks must run while either reset is asserted. Outside the
+resets either clock may stop, and reads of ``STATUS`` and the counters wait
+for as long as ``clk`` is stopped.
 
 Clocks
 ------
@@ -331,9 +340,8 @@ clock, budgets and SDC, laid out on a top of 435.888 x 216.540 um, 2.01 to 1
 and longer east to west, with every interface on the same edge as before:
 the local port on the south, the west link on the west, the east link on the
 east, and AHB-Lite, clocks, resets and scan on the north (specification,
-Wide derivative). The 1,000 MHz and 1,150 MHz grades are unchanged: their
-layouts and hand-off views are byte for byte release 1.4's, which ``make
-release-kept`` shows by checksum.
+Wide derivative). Release 1.5 left the 1,000 MHz and 1,150 MHz grades as
+release 1.4 built them, layouts and hand-off views byte for byte.
 
 The derivative is placed in R0, MX, MY or R180 only. Its views are in
 ``build/handoff_wide`` with a manifest, as ``make handoff`` writes them: GDS,
@@ -391,6 +399,8 @@ The grade's SDC sets the core clock at 869 ps and ``hclk`` at 1.738 ns,
 twice the core period, with the port budgets of the 1,000 MHz grade in
 picoseconds (specification, Speed grades). An AHB-Lite master may run
 ``hclk`` at any period down to 1.738 ns, since the clocks are asynchronous.
+Below half the core frequency the minimum length of ``rst_n`` is set by its
+8 ``hclk`` cycles (specification, Resets).
 In ``func`` the setup paths from ``scan_in`` are false in the grade's SDC,
 because ``scan_en`` is low there, and their hold checks stay.
 

@@ -55,7 +55,9 @@ Local port
 
 A row is taken at every rising edge of ``clk`` where ``loc_valid`` and
 ``loc_ready`` are both 1. While ``loc_valid`` is 1 and the row has not been
-taken, the sender must hold ``loc_data``, ``loc_scale`` and ``loc_tag``.
+taken, the sender must hold ``loc_data``, ``loc_scale`` and ``loc_tag``. The
+sender may drop ``loc_valid`` before the row is taken. The row is then not
+taken.
 ``loc_ready`` is 0 while the fabric is not running, while the pipeline is
 stalled or about to stall, and from the moment ``rst_n`` falls.
 
@@ -79,10 +81,12 @@ taken at an edge where ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are 1
 change nothing; the slave treats SEQ and NONSEQ alike, so ``ahb_trans[0]`` is
 not used. Every transfer must be a word (``ahb_size`` = 2) at an address that
 is a multiple of four. A write takes effect at the edge that ends its data
-phase, so a read in the next transfer returns the new value. We give every
-write one wait state, because two of the refusal rules below look at
+phase, so a read in the next transfer returns the new value. An accepted
+write gets one wait state, because two of the refusal rules below look at
 ``ahb_wdata``, which arrives only in the data phase, and ``ahb_readyout`` is
-driven from a register. A write that sets ``CTRL.ENABLE`` while it is 0 gets
+driven from a register. A refusal that the address phase shows gets the
+two-cycle ERROR at once. A refusal that needs ``ahb_wdata`` (a reserved bit, a
+``SLICES`` value) gets it after the wait state. A write that sets ``CTRL.ENABLE`` while it is 0 gets
 more wait states until the core is seen with its enable low, so that the core
 captures the values written before (specification, Configuration and enable):
 up to six when it follows a disable at once, and up to eight when its address
@@ -211,6 +215,8 @@ a counter read while the counter steps          the read returns the count as of
                                                 step of that edge
 ``STATUS`` read while the core enters reset     returns either the core's value or
                                                 0x00000001
+a counter read while the core enters reset      returns its count at an edge before the
+                                                reset, or 0
 an SRAM read and write of one word in a cycle   cannot happen: slice ``k+1`` of a row
                                                 comes at least 32 rows after slice ``k``
 a row with a wrong local tag and a wrong west   ``ORDER`` set and ``WEST_ORDER`` left at 0,

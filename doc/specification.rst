@@ -177,13 +177,19 @@ first reset cycle. A row is taken at an edge where ``loc_valid`` and
 ``loc_ready`` are both high.
 
 The west port register and the bypass store never stall, so a west row is
-always taken while credits allow it. Every one-cycle event (``east_valid``,
-the SRAM write, the credit pulse, counter steps) fires only on an edge where
-the pipeline advances. We hold every clock gate open during reset, so that the
-synchronous resets of gated registers take effect.
+always taken while credits allow it. Every one-cycle event of the row
+pipeline (``east_valid``, the SRAM write, the credit pulse, and the steps of
+``MERGE_COUNT``, ``EAST_COUNT`` and ``ORDER_COUNT``) fires only on an edge
+where the pipeline advances. ``WEST_COUNT`` steps for a west row taken on any
+edge, held or not, and ``STALL_COUNT`` steps on held edges only. We hold every
+clock gate open during reset, so that the synchronous resets of gated
+registers take effect.
 
 The fabric sustains one local row per cycle while west rows lead their local
-rows by no more than ``BYPASS_DEPTH`` rows and east credits are available.
+rows by no more than ``BYPASS_DEPTH`` rows and east credits are available. A
+west row's lead is the number of west rows sent, itself included, beyond the
+last-slice local rows that the local port has taken when it is sent, so the
+row of the credit-loop table (Link and bypass store) leads by one.
 
 Link and bypass store
 ---------------------
@@ -235,7 +241,9 @@ sender still misses the credits of the rows that were there, so the link runs
 with fewer credits or stops. The cores of neighboring clusters must therefore
 be reset together, and the integration notes say so. A credit pulse that
 would take the count above ``LINK_ENTRIES`` is ignored and sets the sticky
-``CREDIT`` error. A lone reset of the sender can set ``CREDIT`` as well, when
+``CREDIT`` error. A pulse is judged with the row sent at the edge that counts
+it, so at a full count with a send the count stays at ``LINK_ENTRIES`` and
+``CREDIT`` is not set. A lone reset of the sender can set ``CREDIT`` as well, when
 the receiver returns the credits of rows that it held across the reset. A
 lone reset of the receiver sets no flag at either end: it only loses credits,
 and if it catches a full store the link stops until both ends are reset.
@@ -256,8 +264,10 @@ credits as a receiver does. ``LAST`` changes nothing inside the fabric and is
 kept for software.
 
 A cluster that runs with ``FIRST`` set still takes any west row that arrives
-into its store, and then discards the head, one row a cycle, returning its
-credit and setting the sticky ``WEST_UNEXPECTED`` error. The discard applies
+into its store, and then discards the head, returning its credit and setting
+the sticky ``WEST_UNEXPECTED`` error. It discards at most one row a cycle,
+only on an edge where the pipeline advances, from the edge after the capture
+up to and including the edge at which running falls. The discard applies
 only while the fabric is running with the captured ``FIRST`` (see
 Configuration). While the core-side enable is low, we park west rows under
 normal credits, so that a cluster that is enabled after its upstream neighbor
@@ -323,6 +333,14 @@ The captured values are held data of a qualified crossing: the copy is held
 while the synchronized enable can be 1, and the capture registers it in
 ``clk``.
 
+A job that is stopped before its end, by a disable or a lone ``hresetn``,
+leaves the west rows that led their local rows parked in the store. A capture
+keeps them, so the next job would merge them as its own rows, with matching
+tags and no error, and rows that this cluster had already sent park
+downstream in the same way. Parking across a disable is what lets clusters be
+enabled in any order, so the fabric cannot tell these rows apart. Reset the
+cores of every cluster of the chain together before the next job.
+
 Errors and counters
 -------------------
 
@@ -345,7 +363,8 @@ In every case the fabric goes on. The arrival counter keeps control of the
 slice and row, and the head of the store is merged whatever its tag.
 
 Five 32-bit counters run in the core clock. They wrap at 2^32 and are cleared
-only by a core reset.
+only by a core reset. ``stall_q`` is set exactly in the cycles in which the
+core is held in reset, so a core reset adds nothing to ``STALL_COUNT``.
 
 ================== ==========================================================
 counter            counts
@@ -373,7 +392,13 @@ Resets
 Both resets assert asynchronously and are released through a two-flop reset
 synchronizer in the clock that they serve. We give every other register a
 synchronous reset or none, because the ASAP7 scan flop has no asynchronous
-reset. Both clocks must run while either reset is asserted.
+reset. Both clocks must run while either reset is asserted. Outside the
+resets either clock may stop, between edges and without glitches. With
+``clk`` stopped the core holds its state, and a read of ``STATUS`` or a
+counter waits for as long as ``clk`` is stopped, as does a write that sets
+``CTRL.ENABLE`` before the core has been seen with its enable low
+(Configuration and enable). With ``hclk`` stopped the core goes on with the
+enable that it has synchronized.
 
 With ``CTRL.ENABLE`` set, ``loc_ready`` rises at the fourth ``clk`` edge
 after ``rst_n`` is released: two synchronizer stages, the reset distribution
@@ -390,6 +415,7 @@ edge after ``rst_n`` falls to the third edge after its release,
 ``STATUS.CORE_RESET`` is set through a synchronizer, and while it is set a
 read of a core-side register completes at once with the values given in the
 interface document, so the bus never waits on a core that is held in reset.
+That synchronizer has no reset, so an AHB reset leaves it following the core.
 The AHB registers keep their values, and if ``CTRL.ENABLE`` is still set the
 core captures the configuration again once it leaves reset.
 
@@ -402,15 +428,21 @@ core keeps its counters, errors and store.
 
 The minimum lengths are set by what each reset must clear:
 
-* ``rst_n`` must be low for at least 16 cycles of ``clk``. The core needs
-  four edges (two synchronizer stages, the reset distribution register and
-  one edge of reset). The AHB side needs three ``hclk`` edges to register
-  ``CORE_RESET`` and end a pending read, which is up to 8 ns with an unknown
-  phase. 16 ns covers both with a factor of two.
+* ``rst_n`` must be low for at least 16 cycles of ``clk`` and at least 8
+  cycles of ``hclk``, whichever is longer. The core needs four ``clk`` edges
+  (two synchronizer stages, the reset distribution register and one edge of
+  reset). The AHB side needs three ``hclk`` edges to register ``CORE_RESET``
+  and end a pending read, which is up to four ``hclk`` periods with an unknown
+  phase. Each term is twice what it covers. ``hclk`` may run at any period of
+  2.0 ns or more in the 1,000 MHz grade (500 MHz or slower) and of 1.738 ns
+  or more in the 1,150 MHz grade, so the ``hclk`` term sets the minimum
+  wherever ``hclk`` runs at less than half the core frequency. A reset shorter
+  than that can end before the AHB side has registered ``CORE_RESET``, and a
+  read that waits on the core then ends through the handshake, not at once.
 * ``hresetn`` must be low for at least 4 cycles of ``hclk``. The AHB side
-  needs two synchronizer edges, and the core side must see the request of the
-  handshake low and drop its acknowledge (three core edges) before the AHB
-  side can start a new read.
+  needs two synchronizer edges, and the core side must see the request of
+  each handshake (the read's and the configuration's) low and drop its
+  acknowledge (three core edges) before the AHB side can raise it again.
 
 AHB-Lite releases ``hresetn`` synchronously to ``hclk``. We therefore reset
 the address-phase register of the AHB slave from the ``hresetn`` pin directly,
@@ -527,6 +559,14 @@ change is made as a patch to a copy of the frozen RTL and as a functional ECO
 on release 1.0's routed top. The tile, the ports and every other register
 are unchanged, and the RTL of release 1.0 still builds and signs off as it
 did.
+
+Release 1.6 changes ``psr_regs`` alone: the core captures a copy of
+``CHAIN.FIRST`` and ``SLICES`` that a second four-phase handshake keeps still
+while the core can see the enable (Configuration and enable), because a lone
+``hresetn`` just after the enable was set let the core capture the reset
+values. The tops of all three builds are laid out again from the changed RTL
+with the flow, floorplan, pins and constraints of release 1.5, and the tiles
+are unchanged.
 
 Floorplan
 ---------
@@ -1282,7 +1322,8 @@ therefore places each stall register in the middle of the spine between its
 tiles' stall pins before the scan stitch (``stall_registers_at_tiles``), so
 that the long wire moves to the registers' input, whose path has about
 250 ps of slack. At placement the worst stall row then had +373.1 ps. The
-speed grades keep release 1.4's placement.
+speed grades' flow leaves those registers where the placer puts them, as
+release 1.4's did.
 
 Power
 ~~~~~
