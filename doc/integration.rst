@@ -330,6 +330,28 @@ and then the chain lengths in the Scan table change. ``make handoff`` checks
 that every spare of the placed top is still in the final layout before it
 writes the list.
 
+Release 1.6
+-----------
+
+Release 1.6 mends the configuration capture in every build. The core now
+captures a copy of ``CHAIN.FIRST`` and ``SLICES`` that stands still while it
+can still see the enable, also through a lone ``hresetn`` (specification,
+Configuration and enable); the fault that it mends and its runs are in the
+run record "Release 1.6". At the ports one thing changes: a write that sets ``CTRL.ENABLE``
+soon after a disable, or in the first cycles after ``hresetn``, gets up to
+six or eight wait states (interface, AHB-Lite port). The register map,
+``PARAMS`` (0x03061610) and every result of a configuration that software
+asks for are those of release 1.5.
+
+The tops of all three builds are laid out again from the changed RTL, with
+release 1.5's floorplans, pins, bumps and constraints, so their GDS,
+netlists, SPEF and Liberty views are new. The speed grades' top LEF and bump
+list stay byte for byte release 1.2's, which ``make handoff`` checks, and the
+derivative's pins are held to its pin lists by the floorplan checks. The
+tiles are not laid out again: the speed grades' tile layouts and tile views
+are byte for byte release 1.4's (``make release-kept``), and the
+derivative's tile is built from release 1.5's sources and flow.
+
 Release 1.5
 -----------
 

@@ -4,12 +4,14 @@ Geneseo-PSR releases
 Later releases are described in the README.
 
 Releases 1.0 to 1.3 build the fabric at 1.0 GHz, as sixteen instances of
-``psr_tile`` in ``psr_top``, and release 1.4 adds the 1,150 MHz speed grade.
-Each is built from its own commit:
+``psr_tile`` in ``psr_top``, release 1.4 adds the 1,150 MHz speed grade and
+release 1.5 the wide derivative. Each is built from its own commit:
 
 ======= ======= ==============================================================
 release commit  change
 ======= ======= ==============================================================
+1.5     2d1573f the wide derivative beside both speed grades, from one set of
+                sources
 1.4     d0a4b69 the 1,150 MHz speed grade beside the 1,000 MHz grade, from one
                 set of sources
 1.3     a8ea3ce ``STATUS.WEST_ORDER`` and ``PARAMS.REVISION``, in metal alone
@@ -22,6 +24,104 @@ release commit  change
 ======= ======= ==============================================================
 
 The RTL was frozen before release 1.0, at commit 3a0a3f2 (RTL freeze below).
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 2d1573f: the wide derivative beside the two speed
+grades of release 1.4, all three built from one set of sources. From a clean checkout of it,
+``make signoff`` built all three builds and passed every step (``signoff: 6
+passed, 0 failed``, 6,653 s): SIGNOFF PASS for ``psr_tile_wide`` and
+``psr_top_wide`` with ``--release``, and for ``psr_tile``, ``psr_top``,
+``psr_tile_1150`` and ``psr_top_1150``; ``make handoff`` wrote every build's
+views, and ``make release-kept`` found the speed grades' DEF, GDS and
+hand-off views equal to release 1.4's, 52 of 52 files by SHA-256 (run
+record: Release 1.5). Every target below was met, and nothing stands in
+``signoff/pending``.
+
+The derivative is the 1,000 MHz grade on a top of 435.888 x 216.540 um
+(2.01 to 1) with its own pins: every signal pin placed by name, and each
+east link pin at the y and on the layer of its west partner (specification,
+Wide derivative). Its hand-off views are described in the integration
+notes (Release 1.5).
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure comes from the release run on a clean checkout of 2d1573f
+(run record: Release 1.5). The flat, stall and clock figures are from ``make
+reports REPORT_LAYOUT=final``, the SLVT share from ``make slvt-share``, the
+rest from ``signoff run`` (with ``--release`` for the derivative). The two
+speed grades' figures are those of release 1.4's own run, since their
+layouts are release 1.4's by checksum; the 1,000 MHz grade's static drop
+corrects what release 1.4's README stated (Geneseo-PSR releases, Release
+1.4).
+
+========================================== ===================== ==================== ==================== ====================
+target                                     limit                 1,000 MHz            1,150 MHz            wide derivative
+========================================== ===================== ==================== ==================== ====================
+sign-off, tile and top                     SIGNOFF PASS          PASS, PASS           PASS, PASS           PASS, PASS
+                                                                                                           (``--release``)
+core clock period                          1.0 ns, 0.869 ns      1.0 ns               0.869 ns             1.0 ns
+flat timing, setup at SS, hold at FF       no violation          +24.6, +4.2 ps       +8.1, +3.3 ps        +22.1, +3.3 ps
+setup at SS, hold at FF, tile              no violation          +24.8, +5.4 ps       +18.0, +8.5 ps       +27.7, +5.6 ps
+setup at SS, hold at FF, top               no violation          +34.4, +3.4 ps       +10.2, +3.3 ps       +36.7, +1.6 ps
+stall into every tile instance, flat       +250, +100 ps (1,000  +282.5, +160.7 ps    +207.5, +137.9 ps    +389.1, +122.5 ps
+                                           MHz, wide); met
+                                           (1,150 MHz)
+clock insertion, flat, every flop          at most 595 ps        464.4 ps (SS)        474.1 ps (SS)        441.7 ps (SS)
+clock skew, flat, every flop               at most 100 ps        34.9 ps (SS)         31.9 ps (SS)         34.0 ps (SS)
+static drop, tile plus top, per rail       at most 3%            1.30% VDD, 1.35% VSS 1.52% VDD, 1.53% VSS 1.72% VDD, 1.62% VSS
+top's share of the drop                    at most 2%            1.04% VDD, 1.06% VSS 1.20% VDD, 1.22% VSS 1.29% VDD, 1.18% VSS
+tile's share of the drop                   at most 1%            0.26% VDD, 0.29% VSS 0.32% VDD, 0.30% VSS 0.42% VDD, 0.44% VSS
+SLVT share, tile, top, whole design        at most 32% each      0%, 0%, 0%           7.9%, 5.9%, 7.8%     0%, 0%, 0%
+tile utilization                           at most 62%           60.8%                61.5%                61.1%
+power at TT (workload), whole design       at most 350 mW        297.9 mW (no limit)  348.0 mW             298.9 mW
+                                           (1,150 MHz), 304 mW
+                                           (wide)
+power at TT (workload), top's own cells    at most 19.89 mW      18.66 mW             --                   20.22 mW
+                                           (1,000 MHz), 21.0 mW
+                                           (wide)
+placed cells of the top                    at most 19,800 at     17,987               19,701               19,145
+                                           1,000 MHz and wide
+setup at SS, top                           at least +25 ps at    +34.4 ps             --                   +36.7 ps
+                                           1,000 MHz and wide
+merge rate, sustained (workload run)       at least 100%         100%                 100%                 100%
+merge latency without contention           at most 14 cycles     13 cycles            13 cycles            13 cycles
+scan, reset, floorplan and spare checks    pass                  pass                 pass                 pass
+die area, tile                             at most 3,597 um2     3,596.2 um2          3,596.2 um2          3,560.8 um2
+die area, top                              at most 93,199 um2,   93,198.4 um2         93,198.4 um2         94,387.2 um2
+                                           96,000 um2 (wide)
+outline of the top                         1.3:1; 1.9 to 2.1:1   1.34 to 1            1.34 to 1            2.01 to 1
+                                           (wide)
+plain channels between tiles               at most 12 um         4.34, 8.66, 4.34 um  4.34, 8.66, 4.34 um  4.34, 8.66, 4.34 um
+east link pins at their west partners' y   every pair (wide)     --                   --                   1,033 of 1,033
+top's LEF and bump list                    release 1.2's         equal                equal                its own, 78 bumps
+layouts and hand-off views                 release 1.4's         equal                equal                --
+mutants caught, top (all, control)         at least 85%, 70%     96.7%, 95%           96.7%, 95%           96.7%, 95%
+mutants caught, tile (all, control)        at least 85%, 70%     93.3%, 75%           93.3%, 75%           93.3%, 75%
+line and branch coverage, top              at least 90%          100%, 99.4%          100%, 99.4%          100%, 99.4%
+DRC, LVS, routing                          clean                 clean                clean                clean
+========================================== ===================== ==================== ==================== ====================
+
+The 1,150 MHz grade times ``hclk`` at 1.738 ns, twice its core period, as
+the bench runs it, and its SDC makes the setup paths from ``scan_in`` false
+in ``func``, where a scan input reaches only SI pins (specification, Speed
+grades). The wide derivative takes the 1,000 MHz grade's netlists and
+constraints (specification, Wide derivative). The sign-off DRC runs on a
+sample of windows and leaves out the rules that stock cells break, LVS
+traces metal and vias only because the kit has no LVS deck, and nothing
+analyzes crosstalk. The SRAM banks have a typical-only timing view, so every
+figure of a path into or out of a bank, and the banks' power, is an
+estimate.
+
+The stall into each tile instance and the clock insertion and skew of every
+instance at SS and FF are in the generated reports "Stall into every tile"
+and "Clock insertion and skew" in ``runs/``, one pair for each build.
+
+Release 1.5 is built by ``make signoff`` and ``make handoff`` at its own
+commit 2d1573f. Its release run's figures are in the run record "Release
+1.5".
 
 Release 1.4
 -----------

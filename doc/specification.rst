@@ -968,7 +968,13 @@ cell and then buffered for slack that paths already had (1,000 to 1,900
 buffers on placement estimates, with four failing ends). We now estimate wires
 on M4 along the spine and M5 across it, where the buses are planned, cut no
 wire longer than 150 um, and let setup repair before routing size and swap
-cells only. Repair on global routes may still buffer where a path needs it.
+cells only. Repair on global routes may still buffer where a path needs it,
+except in the 1,000 MHz grade from release 1.6 on: there a carry path of a
+counter missed the repair's margin of 10 ps by 25 ps on global routes, and the
+repair's buffering step split 529 nets from the tiles' results to the banks'
+write data, which had 410 ps of slack, for 1.5 mW. Without buffering moves the
+repair reached the same slack with 30 cells instead of 613
+(``flow/psr_top/setup.tcl``, ``route_setup_moves``).
 Release 1.2 has 3,201 repeaters, which is within 200 of the estimate above. No
 slew, capacitance or fanout limit is broken at sign-off. Note that nothing in
 the flow or in sign-off analyzes crosstalk.

@@ -51,37 +51,37 @@ psr_top,bench_merge_latency_cycles,13
 psr_top,bench_merge_rate_pct,100
 psr_top,bench_workload_end_ns,3058
 psr_top,bench_workload_start_ns,229
-psr_top,cell_area_um2,2563.06
+psr_top,cell_area_um2,2608.13
 psr_top,core_area_um2,19794.7
 psr_top,die_area_um2,93198.4
-psr_top,excepted_endpoints,518
+psr_top,excepted_endpoints,526
 psr_top,exceptions,16
-psr_top,hold_slack_ns,0.003403
+psr_top,hold_slack_ns,0.004476
 psr_top,max_delays_ns,1
 psr_top,period_ns,1
-psr_top,power_mw,297.901
-psr_top,setup_slack_ns,0.034378
-psr_top,synth_cells,9359
-psr_top,timed_endpoints,27967
-psr_top,top_cells_power_mw,18.6564
-psr_top,wire_length_um,731716
+psr_top,power_mw,297.912
+psr_top,setup_slack_ns,0.02711
+psr_top,synth_cells,9518
+psr_top,timed_endpoints,28137
+psr_top,top_cells_power_mw,18.67
+psr_top,wire_length_um,732836
 psr_top_1150,bench_merge_latency_cycles,13
 psr_top_1150,bench_merge_rate_pct,100
 psr_top_1150,bench_workload_end_ns,2660
 psr_top_1150,bench_workload_start_ns,199
-psr_top_1150,cell_area_um2,2722.36
+psr_top_1150,cell_area_um2,2717.03
 psr_top_1150,core_area_um2,19794.7
 psr_top_1150,die_area_um2,93198.4
-psr_top_1150,excepted_endpoints,534
+psr_top_1150,excepted_endpoints,542
 psr_top_1150,exceptions,17
-psr_top_1150,hold_slack_ns,0.003263
+psr_top_1150,hold_slack_ns,0.003165
 psr_top_1150,max_delays_ns,0.869
 psr_top_1150,period_ns,0.869
-psr_top_1150,power_mw,347.981
-psr_top_1150,setup_slack_ns,0.010168
-psr_top_1150,synth_cells,9352
-psr_top_1150,timed_endpoints,27949
-psr_top_1150,wire_length_um,734573
+psr_top_1150,power_mw,347.738
+psr_top_1150,setup_slack_ns,0.026911
+psr_top_1150,synth_cells,9521
+psr_top_1150,timed_endpoints,28119
+psr_top_1150,wire_length_um,733461
 psr_top_west_order,bench_merge_latency_cycles,13
 psr_top_west_order,bench_merge_rate_pct,100
 psr_top_west_order,bench_workload_end_ns,3058
@@ -103,17 +103,17 @@ psr_top_wide,bench_merge_latency_cycles,13
 psr_top_wide,bench_merge_rate_pct,100
 psr_top_wide,bench_workload_end_ns,3058
 psr_top_wide,bench_workload_start_ns,229
-psr_top_wide,cell_area_um2,2673.48
+psr_top_wide,cell_area_um2,2790.06
 psr_top_wide,core_area_um2,24475.3
 psr_top_wide,die_area_um2,94387.2
-psr_top_wide,excepted_endpoints,518
+psr_top_wide,excepted_endpoints,526
 psr_top_wide,exceptions,16
-psr_top_wide,hold_slack_ns,0.001594
+psr_top_wide,hold_slack_ns,0.010935
 psr_top_wide,max_delays_ns,1
 psr_top_wide,period_ns,1
-psr_top_wide,power_mw,298.949
-psr_top_wide,setup_slack_ns,0.036742
-psr_top_wide,synth_cells,9330
-psr_top_wide,timed_endpoints,27965
-psr_top_wide,top_cells_power_mw,20.2249
-psr_top_wide,wire_length_um,805344
+psr_top_wide,power_mw,299.141
+psr_top_wide,setup_slack_ns,0.076637
+psr_top_wide,synth_cells,9501
+psr_top_wide,timed_endpoints,28137
+psr_top_wide,top_cells_power_mw,20.4161
+psr_top_wide,wire_length_um,804759

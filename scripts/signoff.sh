@@ -3,8 +3,9 @@
 # speed grades and the wide derivative) to GDS, the sign-off command at each
 # level, the project's own reports and checks, then the hand-off views of
 # every build and the comparison of the speed grades' tiles with release
-# 1.4's checksums. With SIGNOFF_RECORD=1 each sign-off run also renews its
-# rows of runs/signoff.csv (signoff run --record).
+# 1.4's checksums. With SIGNOFF_RECORD=1 each sign-off run renews its rows of
+# runs/signoff.csv (signoff run --record) and runs without the release bars,
+# which the sign-off command never takes together with --record.
 # Every step runs even after a failure, and the last line counts them.
 
 cd "$(dirname "$0")/.." || exit 2
@@ -34,9 +35,16 @@ signoff_step() {
     local log=$1
     shift
     mkdir -p "$(dirname "$log")"
-    local record=()
-    [ "${SIGNOFF_RECORD:-}" = 1 ] && record=(--record)
-    signoff run "$@" "${record[@]}" > "$log" 2>&1
+    local args=("$@")
+    if [ "${SIGNOFF_RECORD:-}" = 1 ]; then
+        args=()
+        local arg
+        for arg in "$@"; do
+            [ "$arg" = --release ] || args+=("$arg")
+        done
+        args+=(--record)
+    fi
+    signoff run "${args[@]}" > "$log" 2>&1
     local status=$?
     tail -40 "$log"
     [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PASS"

@@ -37,7 +37,7 @@ report_stage 4_2_port_hold
 
 # Repair on the routed estimates
 repair_design
-repair_setup -setup_margin $route_setup_margin
+repair_setup -setup_margin $route_setup_margin {*}$route_setup_moves
 
 # Port paths that setup repair left under the margin are padded again, and
 # the scan paths that miss get their delay cells, before the hold repair of

@@ -149,6 +149,19 @@ set route_adjustment_layers {M2-M3 M5-M7}
 # with 1.5 ps to spare, at global routing as after detailed routing.
 set route_setup_margin 10
 set route_hold_margin 5
+# Moves of the setup repair on routed estimates. In the 1,000 MHz grade a
+# counter's carry missed the margin by 25 ps at global routing after release
+# 1.6's change to the registers, and the default repair's buffering step then
+# split 529 nets from the tiles' results to the banks' write data, which had
+# 410 ps of slack, for 1.5 mW of the top's own power. With sizing, pin swaps,
+# threshold swaps and remapping alone it reached the same slack (+33.6 ps at
+# global routing) with 30 cells instead of 613. The 1,150 MHz grade and the
+# wide derivative keep every move: without buffering the grade's repair left
+# 6.7 ps at global routing against 16.2, and the derivative's adds 14 cells.
+set route_setup_moves {}
+if {$grade eq "" && !$wide} {
+    set route_setup_moves {-sequence {size swap vt_swap remap}}
+}
 # In the wide derivative, flat timing read the worst hold at FF 6.5 ps under
 # the top's own, on the ports' paths, at hold margins of 5 and 10 ps, and
 # sign-off's extraction 2 ps under the flow's. So its routed repairs keep
