@@ -39,3 +39,8 @@ top_wide_run5,psr_top_wide,"final, routed hold margin 10 ps (flat hold +3.5 ps, 
 top_wide_run6,psr_top_wide,"final, routed hold margin 15 ps (22,635 cells; dropped)",+24.5 (flow),0,+15.1 (flow FF),--,--,--,wide_closure.rst
 top_wide_run7,psr_top_wide,"final, routed hold margin 12 ps (flat hold +6.8 ps)",+25.6 (flow),0,+12.0 (flow FF),0,--,--,wide_closure.rst
 release_2d1573f,psr_tile psr_top psr_tile_1150 psr_top_1150 psr_tile_wide psr_top_wide,"make signoff in a clean clone (6 of 6: three builds 11 of 11 each, wide signed off with --release; make handoff for every build; make release-kept 52 of 52 files equal release 1.4's)",+34.4 (top) / +10.2 (top 1150) / +36.7 (top wide),0,+3.4 / +3.3 / +1.6 (tops FF; flat +4.2 / +3.3 / +3.3),0,0,--,release_1_5.rst
+top_1000_r1,psr_top,"final, configuration copy in the RTL, release 1.5's flow (sign-off: goals fail, own cells 20.06 mW; 2,175 input-port hold cells)",+43.4 (sign-off),0,+3.7 (sign-off FF),0,0,--,release_1_6.rst
+top_1000_r2,psr_top,"final, setup repair on global routes without buffering moves (sign-off PASS, own cells 18.67 mW; 86 hold cells elsewhere, open)",+27.1 (sign-off),0,+4.5 (sign-off FF),0,0,--,release_1_6.rst
+top_1150_r1,psr_top_1150,"final, configuration copy in the RTL, release 1.5's flow (sign-off PASS, 347.74 mW)",+26.9 (sign-off),0,+3.2 (sign-off FF),0,0,--,release_1_6.rst
+top_wide_r8,psr_top_wide,"final, configuration copy in the RTL, release 1.5's flow (sign-off PASS, own cells 20.42 mW)",+76.6 (sign-off),0,+10.9 (sign-off FF),0,0,--,release_1_6.rst
+release_fe01b01,psr_tile psr_top psr_tile_1150 psr_top_1150 psr_tile_wide psr_top_wide,"make signoff in a clean clone (6 of 6: three builds 11 of 11 each, every top and the wide tile with --release; make handoff for every build; make release-kept 24 of 24 tile files equal release 1.4's)",+27.1 (top) / +26.9 (top 1150) / +76.6 (top wide),0,+4.5 / +3.2 / +10.9 (tops FF; flat +4.5 / +4.8 / +5.6),0,0,--,release_1_6.rst
