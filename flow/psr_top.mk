@@ -153,7 +153,7 @@ $(TOP_BANK_FF): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 	sed '1s/^library(fakeregfile_128x64)/library(fakeregfile_128x64_FF)/' $< > $@
 
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/2_place.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
-		flow/$(TOP)/clock.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) $(wildcard $(FLOW_HOOKS)/top_repair.tcl) FORCE
+		flow/$(TOP)/clock.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/port_hold.tcl flow/$(TOP)/scan.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) $(wildcard $(FLOW_HOOKS)/top_repair.tcl) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/3_cts.odb: $(TOP_STAMPS)/cts
@@ -164,7 +164,7 @@ $(TOP_BUILD)/3_cts.odb: $(TOP_STAMPS)/cts
 top-route: $(TOP_BUILD)/5_route.odb
 
 $(TOP_STAMPS)/global_route: $(TOP_BUILD)/3_cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_MACROS) $(TOP_BANK_FF) \
-		flow/$(TOP)/global_route.tcl flow/$(TOP)/clock_report.tcl $(wildcard $(FLOW_HOOKS)/global_route.tcl) $(wildcard $(FLOW_HOOKS)/top_repair.tcl) FORCE
+		flow/$(TOP)/global_route.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/port_hold.tcl flow/$(TOP)/scan.tcl $(wildcard $(FLOW_HOOKS)/global_route.tcl) $(wildcard $(FLOW_HOOKS)/top_repair.tcl) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/4_global_route.odb: $(TOP_STAMPS)/global_route

@@ -5,6 +5,7 @@ source flow/lib/util.tcl
 source flow/lib/load.tcl
 source flow/psr_top/clock_report.tcl
 source flow/psr_top/port_hold.tcl
+source flow/psr_top/scan.tcl
 
 read_db $build/2_place.odb
 read_sdc $sdc_func
@@ -191,6 +192,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$port_budgets_on_wires} {
+    port_budgets_from_wires
+}
 
 # SRAM clocks
 # The banks of a column hang on its tap through a chain of small buffers and a
@@ -258,6 +262,11 @@ dict for {column chain} $chains {
 }
 report_insertion $build/reports/3_1_tree_clock.rpt
 save_stage 3_1_tree
+
+# Scan chains leaf by leaf, now that the leaves stand
+if {$scan_restitch} {
+    scan_restitch_by_leaf $scan_ends_apart
+}
 
 # Port hold padding
 # Setup repair pads every hold miss that it meets with small buffers, so the

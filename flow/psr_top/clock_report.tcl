@@ -1,5 +1,27 @@
 # Clock arrival at the top's registers, inside the tiles and at the banks
 
+# Port budgets
+# The constraints count the port budgets from the register nearest the
+# registers' mean clock arrival, which the sign-off helper picks when they are
+# read. A stage reads them as it loads its database, before any wire values,
+# so that pick is nearest the mean on bare pins and may stand a few ps off it
+# once wires are in, which moves the hold and setup of every port path at
+# once. port_budgets_from_wires reads the constraints again once the stage
+# has its wire values, so that the pick is nearest the mean on those wires,
+# as sign-off's is on its own extraction.
+proc port_budgets_from_wires {} {
+    read_sdc $::sdc_func
+    set_propagated_clock [all_clocks]
+    foreach clock {clk hclk} {
+        set pick [at_mean_arrival $clock]
+        set at [lsearch -exact $pick -reference_pin]
+        if {$at < 0} {
+            error "port budgets: no reference register for $clock"
+        }
+        puts "port budgets of $clock count from [get_full_name [lindex $pick [expr {$at + 1}]]]"
+    }
+}
+
 # Tile insertion at one corner from its Liberty: {min|max {slews} {times}}
 # of the rising clock tree paths of the clk pin.
 proc tile_tree_paths {corner} {

@@ -24,7 +24,13 @@ puts "antenna violations: $antennas"
 
 # Setup, hold and limits on extracted wires, with new routes for the changes.
 # This is the router's own command, so it stands in a hook; without it the
-# ECO stage repairs the same failures with plain commands.
+# ECO stage repairs the same failures with plain commands. Where the grade
+# asks for it, the port budgets first count from the register nearest the
+# mean arrival on the routed wires.
+if {$port_budgets_on_wires} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    port_budgets_from_wires
+}
 flow_hook routed_repair
 
 # The database is written before extraction, which drops the router's patches.

@@ -113,6 +113,9 @@ write_sdc $final/$design.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$design.spef
 read_spef $final/$design.spef
+if {$port_budgets_on_wires} {
+    port_budgets_from_wires
+}
 report_insertion $build/reports/6_final_clock.rpt
 report_stage 6_final
 

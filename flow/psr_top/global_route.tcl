@@ -16,6 +16,9 @@ flow_hook top_repair
 
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+if {$port_budgets_on_wires} {
+    port_budgets_from_wires
+}
 report_stage 4_1_global_route
 
 # Port hold padding

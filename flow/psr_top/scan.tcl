@@ -240,3 +240,229 @@ proc scan_repair_enable_tree {port slew_margin} {
         $object setDoNotTouch 0
     }
 }
+
+# Re-stitch after the clock tree
+# A shift path between two flops of one clock leaf sees the same clock edge at
+# both ends; one between leaves, or between the branches of two clock gates,
+# carries their skew, and hold repair pads it where that skew eats the path's
+# hold. scan_restitch_by_leaf keeps each chain's top flops, its start and its
+# end, and orders the flops leaf by leaf: from the chain's source it takes the
+# leaf whose flop is nearest, runs through that leaf's flops nearest first,
+# and goes on from the last one. Buffers that fed only an old link are
+# removed; repair on the routed estimates buffers long links again.
+
+# Driver of a net as an iterm, or NULL
+proc scan_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc scan_is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] || [string match HB* $master]}
+}
+
+# The top flops of the chain that ends at the output port, from its source, as
+# {flops end_load}: end_load is the iterm or bterm nearest the last flop that
+# leads to the port through buffers of the chain alone. The walk goes back through buffers to a tile or an
+# input port; the first flop's SI net stays the chain's source.
+proc scan_chain_top_flops {port} {
+    set block [ord::get_db_block]
+    set load [$block findBTerm $port]
+    set net [$load getNet]
+    set flops {}
+    set end_load ""
+    while {$net ne "NULL"} {
+        set driver [scan_net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            break
+        }
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {$end_load eq ""} {
+                set end_load $load
+            }
+            set flops [linsert $flops 0 $inst]
+            set load [$inst findITerm SI]
+        } elseif {[scan_is_buffer $inst]} {
+            # A buffer that also serves other loads stays on the last flop's
+            # path, and the chain's end is the pin after it.
+            set sinks [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+            if {![llength $flops] && $end_load eq "" && $sinks > 1} {
+                set end_load $load
+            }
+            set load [$inst findITerm A]
+        } else {
+            error "scan: [$inst getName] ([[$inst getMaster] getName]) on the chain of $port"
+        }
+        set net [$load getNet]
+    }
+    list $flops $end_load
+}
+
+# Leaf nets that the links of a flop order cross
+proc scan_leaf_crossings {flops} {
+    set crossings 0
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+        set a [[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet]
+        set b [[[lindex $flops $i] findITerm CLK] getNet]
+        if {$a ne $b} {
+            incr crossings
+        }
+    }
+    return $crossings
+}
+
+proc scan_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops in leaf order from the point {x y}
+proc scan_leaf_order {flops start} {
+    set leaves [dict create]
+    foreach inst $flops {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [concat [scan_centre $inst] [list $inst]]
+    }
+    lassign $start px py
+    set order {}
+    while {[dict size $leaves]} {
+        set best ""
+        set best_distance ""
+        dict for {leaf items} $leaves {
+            foreach item $items {
+                lassign $item x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+        }
+        set items [dict get $leaves $best]
+        dict unset leaves $best
+        while {[llength $items]} {
+            set pick 0
+            set pick_distance ""
+            set index 0
+            foreach item $items {
+                lassign $item x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$pick_distance eq "" || $distance < $pick_distance} {
+                    set pick $index
+                    set pick_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $items $pick] px py inst
+            lappend order $inst
+            set items [lreplace $items $pick $pick]
+        }
+    }
+    return $order
+}
+
+# Remove buffers whose output drives nothing, and then those before them
+proc scan_remove_unloaded {candidates} {
+    set removed 0
+    while {[llength $candidates]} {
+        set next {}
+        foreach inst $candidates {
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            if {$input ne "NULL"} {
+                set driver [scan_net_driver $input]
+                if {$driver ne "NULL" && [scan_is_buffer [$driver getInst]]} {
+                    lappend next [$driver getInst]
+                }
+            }
+        }
+        set candidates [lsort -unique $next]
+    }
+    return $removed
+}
+
+proc scan_restitch_by_leaf {ends_apart} {
+    set block [ord::get_db_block]
+    set chains [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_out\[*}]]
+    set before_all 0
+    set after_all 0
+    set removed_all 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lassign [scan_chain_top_flops "scan_out\[$chain\]"] flops end_load
+        if {[llength $flops] < 2} {
+            continue
+        }
+        set source [[lindex $flops 0] findITerm SI]
+        set source_net [$source getNet]
+        set driver [scan_net_driver $source_net]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] -> x y
+        } else {
+            lassign [[lindex [$source_net getBTerms] 0] getFirstPinLocation] -> x y
+        }
+        set order [scan_keep_off_end [scan_leaf_order $flops [list $x $y]] $ends_apart]
+        if {[lsort $order] ne [lsort $flops]} {
+            error "scan: the new order of chain $chain lost or doubled a flop"
+        }
+        set before [scan_leaf_crossings $flops]
+        set after [scan_leaf_crossings $order]
+
+        # Old links: the SI pins of every flop but the first lose their nets,
+        # and the buffers on those nets that then drive nothing go.
+        set candidates {}
+        foreach inst [lrange $flops 1 end] {
+            set input [$inst findITerm SI]
+            set net [$input getNet]
+            $input disconnect
+            set link_driver [scan_net_driver $net]
+            if {$link_driver ne "NULL" && [scan_is_buffer [$link_driver getInst]]} {
+                lappend candidates [$link_driver getInst]
+            }
+        }
+        set first_input [[lindex $flops 0] findITerm SI]
+        $first_input disconnect
+        $end_load disconnect
+
+        # New links
+        [[lindex $order 0] findITerm SI] connect $source_net
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set previous [[lindex $order [expr {$i - 1}]] findITerm QN]
+            set net [$previous getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_[[lindex $order [expr {$i - 1}]] getName]"]
+                $previous connect $net
+            }
+            [[lindex $order $i] findITerm SI] connect $net
+        }
+        set last [[lindex $order end] findITerm QN]
+        set net [$last getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_[[lindex $order end] getName]"]
+            $last connect $net
+        }
+        $end_load connect $net
+        set removed [scan_remove_unloaded [lsort -unique $candidates]]
+        puts "scan chain $chain: [llength $flops] top flops, links across clock leaves $before before and $after after, $removed buffers removed"
+        incr before_all $before
+        incr after_all $after
+        incr removed_all $removed
+    }
+    puts "scan re-stitch by clock leaf: links across leaves $before_all before and $after_all after, $removed_all buffers removed"
+}

@@ -106,6 +106,11 @@ set repeater_spacing 150
 set scan_band 4.32
 set scan_ends_apart {*_sync.stage1_q*}
 set scan_enable_slew_margin 20
+# After the clock tree the 1,000 MHz top orders each chain's flops leaf by
+# leaf (scan_restitch_by_leaf in scan.tcl), so that few shift paths cross
+# between clock leaves, where hold repair pads them: the hold cells outside
+# the input ports are held to 85 (specification, Buffers added by the layout).
+set scan_restitch [expr {$grade eq "" && !$wide}]
 
 # Spare cells
 # Each cluster holds one cell of every kind and its own two ties, named
@@ -171,6 +176,11 @@ if {$wide} {
     set route_hold_margin 12
 }
 set hold_margin $route_hold_margin
+# The 1,000 MHz top reads its constraints again once a stage has its wire
+# values, so that the port budgets count from the register nearest the mean
+# clock arrival on those wires (port_budgets_from_wires in clock_report.tcl),
+# and the hold cells at the input ports stay within 2,171.
+set port_budgets_on_wires [expr {$grade eq "" && !$wide}]
 
 # Port hold padding
 # Delay cells from the smallest, with first guesses of their delay at FF in
