@@ -235,25 +235,26 @@ Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``. In shift both
 clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and
 ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``hresetn``
 reach the registers directly. The order of the chains through the tiles is
-in the specification (Scan and clock gating).
+in the specification (Scan and clock gating), and so is the order of the
+top's own flops on a chain, which in the 1,000 MHz grade goes clock leaf by
+clock leaf.
 
-===================================== ===== ====== =========== ========= ========
-chains                                clock flops  tile chains top flops output
-===================================== ===== ====== =========== ========= ========
-0, 1, 2, 4, 5, 8, 9, 10, 12           clk   3,125  4           339       inverted
-6, 13                                 clk   3,126  4           340       true
-3, 11                                 clk   3,482  5           0         true
-7, 14                                 clk   3,483  5           0         inverted
-15                                    hclk  111    0           111       inverted
-===================================== ===== ====== =========== ========= ========
+======================================= ===== ====== =========== ========= ========
+chains                                  clock flops  tile chains top flops output
+======================================= ===== ====== =========== ========= ========
+0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13      clk   3,126  4           340       true
+3, 11                                   clk   3,482  5           0         true
+7, 14                                   clk   3,483  5           0         inverted
+15                                      hclk  151    0           151       inverted
+======================================= ===== ====== =========== ========= ========
 
 The column "output" says whether a pattern leaves the chain as it went in or
 inverted. The four flops of the two reset synchronizers and the 14 spare
 flops (see Spare cells) are on no chain. A
 load of the longest chain takes 3,483 shifts, 34.8 us at 100 MHz. The
 figures come from the scan shift simulation through every chain (``make
-scan-shift`` on the final netlists of release 1.2, run record "Release
-1.2"), which passed.
+scan-shift`` on the final netlists of the 1,000 MHz grade of release 1.7,
+run record "Release 1.7"), which passed.
 
 Hand-off views
 --------------
@@ -329,6 +330,27 @@ into use stays off the chains unless the change also stitches it into one,
 and then the chain lengths in the Scan table change. ``make handoff`` checks
 that every spare of the placed top is still in the final layout before it
 writes the list.
+
+Release 1.7
+-----------
+
+Release 1.7 lays out the 1,000 MHz top again, with release 1.6's sources,
+floorplan, pins, bumps and constraints, so that its hold cells outside the
+input ports are within their limit of 85 again (specification, Buffers added
+by the layout). Nothing changes at the ports: function, timing budgets,
+register map and ``PARAMS`` are release 1.6's. The top's GDS, netlists, SPEF
+and Liberty views are new; its LEF and bump list stay byte for byte release
+1.2's, which ``make handoff`` checks.
+
+Each of the top's scan chains keeps its flops, its length and its output's
+polarity, but the top's own flops on chains 0 to 2, 4 to 6, 8 to 10, 12, 13
+and 15 stand in another order, one clock leaf after another (specification,
+Scan and clock gating). Test patterns of the 1,000 MHz top must therefore be
+generated again from its release 1.7 netlist; the tiles' chains are
+unchanged.
+
+The tiles of both speed grades and the 1,150 MHz and wide tops are release
+1.6's, byte for byte (run record "Release 1.7").
 
 Release 1.6
 -----------

@@ -505,6 +505,13 @@ instance of the wrapper ``psr_clock_gate`` around the kit's ICG, and takes
 RTL, with the outputs tied low until the chains are stitched by location
 after the first global placement. Chains are balanced, ``hclk`` registers are
 on chains of their own, and no chain ends on a synchronizer's first stage.
+In the 1,000 MHz grade the top orders each chain's own flops again once the
+clock tree is built. A chain keeps its flops, its start and its end, and runs
+through its flops one clock leaf after another: from the chain's start it
+takes the leaf whose flop is nearest, runs through that leaf's flops nearest
+first, and goes on from the last one. A shift path between two flops of one
+leaf sees the same clock edge at both ends and needs no hold cell, so only
+the links between leaves may (Buffers added by the layout).
 
 The sixteen chains of the top are laid out as follows. Chain 15 holds the
 ``hclk`` registers alone (about 110). The other fifteen hold every ``clk``
@@ -1037,6 +1044,25 @@ in insertion, and 4 are buffers from the hold repairs. That is within the
 limit of 85. Before the top's pins were put back at release 1.0's places
 (Floorplan), the same flow left 131, 81 of them on the east
 outputs (run record "Top implemented again", runs 17 and 18).
+
+Which scan links join two clock leaves, or the branches of two clock gates,
+follows the placement and the tree, and release 1.6's 1,000 MHz top had 86
+hold cells elsewhere, 77 of them on such links. From release 1.7 that top
+orders its chains leaf by leaf once the tree is built (Scan and clock
+gating), which leaves 254 of its 3,905 links between leaves instead of 841,
+and 19 hold cells elsewhere (run record "Release 1.7").
+
+The port budgets count from the register nearest the registers' mean clock
+arrival, which the sign-off helper picks when the constraints are read.
+A stage of the flow reads them as it loads its database, where that pick is
+nearest the mean on bare pins and may stand a few ps off it once the wires
+are in; every port path's hold moves with it. In the 1,000 MHz grade the
+clock tree, global and detailed routing and final stages read the
+constraints again once they have their wire values, so that the routed
+repair pads the ports against about the reference that sign-off picks on its
+own extraction, one corner at a time. Its top has 2,048 hold cells at the
+input ports (run record "Release 1.7"). The 1,150 MHz grade and the wide
+derivative keep the pick on bare pins (Wide derivative).
 The clock tree is counted apart. Of the rest, 109 buffers form the scan
 enable's tree to the sixteen tiles and every scan flop of the top.
 

@@ -51,20 +51,20 @@ psr_top,bench_merge_latency_cycles,13
 psr_top,bench_merge_rate_pct,100
 psr_top,bench_workload_end_ns,3058
 psr_top,bench_workload_start_ns,229
-psr_top,cell_area_um2,2608.13
+psr_top,cell_area_um2,2584.51
 psr_top,core_area_um2,19794.7
 psr_top,die_area_um2,93198.4
 psr_top,excepted_endpoints,526
 psr_top,exceptions,16
-psr_top,hold_slack_ns,0.004476
+psr_top,hold_slack_ns,0.002877
 psr_top,max_delays_ns,1
 psr_top,period_ns,1
-psr_top,power_mw,297.912
-psr_top,setup_slack_ns,0.02711
+psr_top,power_mw,297.925
+psr_top,setup_slack_ns,0.042682
 psr_top,synth_cells,9518
 psr_top,timed_endpoints,28137
-psr_top,top_cells_power_mw,18.67
-psr_top,wire_length_um,732836
+psr_top,top_cells_power_mw,18.6827
+psr_top,wire_length_um,735057
 psr_top_1150,bench_merge_latency_cycles,13
 psr_top_1150,bench_merge_rate_pct,100
 psr_top_1150,bench_workload_end_ns,2660
