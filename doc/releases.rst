@@ -4,12 +4,15 @@ Geneseo-PSR releases
 Later releases are described in the README.
 
 Releases 1.0 to 1.3 build the fabric at 1.0 GHz, as sixteen instances of
-``psr_tile`` in ``psr_top``, release 1.4 adds the 1,150 MHz speed grade and
-release 1.5 the wide derivative. Each is built from its own commit:
+``psr_tile`` in ``psr_top``, release 1.4 adds the 1,150 MHz speed grade,
+release 1.5 the wide derivative, and release 1.6 mends the configuration
+capture. Each is built from its own commit:
 
 ======= ======= ==============================================================
 release commit  change
 ======= ======= ==============================================================
+1.6     fe01b01 the configuration capture mended, the tops of all three builds
+                laid out again
 1.5     2d1573f the wide derivative beside both speed grades, from one set of
                 sources
 1.4     d0a4b69 the 1,150 MHz speed grade beside the 1,000 MHz grade, from one
@@ -24,6 +27,90 @@ release commit  change
 ======= ======= ==============================================================
 
 The RTL was frozen before release 1.0, at commit 3a0a3f2 (RTL freeze below).
+
+Release 1.6
+-----------
+
+Release 1.6 is commit fe01b01: release 1.5's three builds with the mended
+configuration capture. The core captures a copy of ``CHAIN.FIRST`` and
+``SLICES`` that stands still while it can still see the enable, also through
+a lone ``hresetn`` (specification, Configuration and enable). The tops of all
+three builds were laid out again from the changed RTL; the tiles' sources did
+not change. From a clean checkout of fe01b01, ``make signoff`` built all
+three builds and passed every step (``signoff: 6 passed, 0 failed``, 3,213
+s): SIGNOFF PASS with ``--release`` for ``psr_top``, ``psr_top_1150``,
+``psr_top_wide`` and ``psr_tile_wide``, and SIGNOFF PASS for ``psr_tile`` and
+``psr_tile_1150``; ``make handoff`` wrote every build's views with the speed
+grades' top LEF and bump list equal to release 1.2's, and ``make
+release-kept`` found the speed grades' tile layouts and tile views equal to
+release 1.4's, 24 of 24 files by SHA-256 (run record: Release 1.6).
+
+One target was open: the 1,000 MHz top had 86 hold cells outside its input
+ports, one over release 1.2's limit of 85, which ``signoff/pending`` held
+open. Release 1.7 lays that top out again (run record "Release 1.7").
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure comes from the release run on a clean checkout of fe01b01
+(run record: Release 1.6). The flat, stall and clock figures are from ``make
+reports REPORT_LAYOUT=final``, the SLVT share from ``make slvt-share``, the
+buffer classes from ``make top-buffer-classes``, the rest from ``signoff
+run`` (with ``--release`` for every top and the derivative's tile).
+
+========================================== ===================== ==================== ==================== ====================
+target                                     limit                 1,000 MHz            1,150 MHz            wide derivative
+========================================== ===================== ==================== ==================== ====================
+sign-off, tile and top                     SIGNOFF PASS          PASS, PASS           PASS, PASS           PASS, PASS
+                                                                 (top ``--release``)  (top ``--release``)  (``--release``)
+core clock period                          1.0 ns, 0.869 ns      1.0 ns               0.869 ns             1.0 ns
+flat timing, setup at SS, hold at FF       no violation          +23.5, +4.5 ps       +17.8, +4.8 ps       +22.1, +5.6 ps
+setup at SS, hold at FF, tile              no violation          +24.8, +5.4 ps       +18.0, +8.5 ps       +27.7, +5.6 ps
+setup at SS, hold at FF, top               no violation          +27.1, +4.5 ps       +26.9, +3.2 ps       +76.6, +10.9 ps
+stall into every tile instance, flat       +250, +100 ps (1,000  +326.9, +155.7 ps    +175.5, +148.0 ps    +388.4, +122.9 ps
+                                           MHz, wide); met
+                                           (1,150 MHz)
+clock insertion, flat, every flop          at most 595 ps        457.4 ps (SS)        473.2 ps (SS)        440.9 ps (SS)
+clock skew, flat, every flop               at most 100 ps        28.6 ps (SS)         27.7 ps (SS)         31.6 ps (SS)
+static drop, tile plus top, per rail       at most 3%            1.30% VDD, 1.35% VSS 1.52% VDD, 1.52% VSS 1.72% VDD, 1.62% VSS
+top's share of the drop                    at most 2%            1.04% VDD, 1.06% VSS 1.20% VDD, 1.22% VSS 1.29% VDD, 1.18% VSS
+tile's share of the drop                   at most 1%            0.26% VDD, 0.29% VSS 0.32% VDD, 0.30% VSS 0.42% VDD, 0.44% VSS
+SLVT share, tile, top, whole design        at most 32% each      0%, 0%, 0%           7.9%, 7.8%, 7.9%     0%, 0%, 0%
+tile utilization                           at most 62%           60.8%                61.5%                61.1%
+power at TT (workload), whole design       at most 350 mW        297.9 mW (no limit)  347.7 mW             299.1 mW
+                                           (1,150 MHz), 304 mW
+                                           (wide)
+power at TT (workload), top's own cells    at most 19.89 mW      18.67 mW             --                   20.42 mW
+                                           (1,000 MHz), 21.0 mW
+                                           (wide)
+placed cells of the top                    at most 19,800 at     18,378               19,434               19,577
+                                           1,000 MHz and wide
+setup at SS, top                           at least +25 ps at    +27.1 ps             --                   +76.6 ps
+                                           1,000 MHz and wide
+hold cells of the top, at the input ports  at most 2,171 and 85  2,155 and 86 (open)  --                   --
+and elsewhere                              at 1,000 MHz
+merge rate, sustained (workload run)       at least 100%         100%                 100%                 100%
+merge latency without contention           at most 14 cycles     13 cycles            13 cycles            13 cycles
+scan, reset, floorplan and spare checks    pass                  pass                 pass                 pass
+die area, tile                             at most 3,597 um2     3,596.2 um2          3,596.2 um2          3,560.8 um2
+die area, top                              at most 93,199 um2,   93,198.4 um2         93,198.4 um2         94,387.2 um2
+                                           96,000 um2 (wide)
+outline of the top                         1.3:1; 1.9 to 2.1:1   1.34 to 1            1.34 to 1            2.01 to 1
+                                           (wide)
+plain channels between tiles               at most 12 um         4.34, 8.66, 4.34 um  4.34, 8.66, 4.34 um  4.34, 8.66, 4.34 um
+east link pins at their west partners' y   every pair (wide)     --                   --                   1,033 of 1,033
+top's LEF and bump list                    release 1.2's         equal                equal                its own, 78 bumps
+tile layouts and tile views                release 1.4's         equal                equal                --
+mutants caught, top (all, control)         at least 85%, 70%     96.7%, 95%           96.7%, 95%           96.7%, 95%
+mutants caught, tile (all, control)        at least 85%, 70%     93.3%, 75%           93.3%, 75%           93.3%, 75%
+line and branch coverage, top              at least 90%          100%, 99.5%          100%, 99.5%          100%, 99.5%
+DRC, LVS, routing                          clean                 clean                clean                clean
+========================================== ===================== ==================== ==================== ====================
+
+The notes under the targets of release 1.5 hold for release 1.6 as well.
+Release 1.6 is built by ``make signoff`` and ``make handoff`` at its own
+commit fe01b01. Its release run's figures are in the run record "Release
+1.6".
 
 Release 1.5
 -----------

@@ -163,7 +163,82 @@ test passed.
 Release run
 -----------
 
-RELEASE_RUN_PLACEHOLDER
+In a clean clone of a5b3070 beside the locked files, with an empty build
+folder, at 8 threads a flow stage::
+
+    make signoff
+
+It started at 01:41:19 and ended at 02:36:31 (3,312 s) with ``signoff: 6
+passed, 0 failed``. A first start of the same run, with CI sharing the
+machine, was stopped: the machine ran out of memory and killed the
+1,000 MHz top's sign-off. CI then ran on its own after the release run (``.ci/run`` with an empty
+HOME, in a second clean clone of a5b3070): 30 of 30 steps passed in 498 s
+of steps.
+
+============================================ ================ ================ =================
+step                                         1,000 MHz        1,150 MHz        wide derivative
+============================================ ================ ================ =================
+tile to GDS                                  passed, 26 s     passed, 32 s     passed, 26 s
+top to GDS                                   passed, 68 s     passed, 68 s     passed, 70 s
+tile sign-off                                SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS
+                                             716 s            708 s            (``--release``),
+                                                                               1,617 s
+top sign-off (``--release``)                 SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                                             1,485 s          1,495 s          1,342 s
+flat timing, stall and clock reports         passed, 54 s     passed, 48 s     passed, 48 s
+scan shift                                   passed, 39 s     passed, 39 s     passed, 30 s
+four-state reset check                       passed           passed           passed
+floorplan checks and pin tests               passed, 6 s      passed, 5 s      passed, 6 s
+spare cells                                  passed, 8 s      passed, 9 s      passed, 10 s
+scan input fanout proof and its test         passed, 69 s     passed, 71 s     passed, 60 s
+SLVT share                                   passed, 6 s      passed, 6 s      passed, 4 s
+============================================ ================ ================ =================
+
+Each tile run passed 28 checks and each top run 30, the lock check among
+them; the ``record`` check passed in every run. The final DEF and GDS of
+every level are byte for byte the working build's, and those of the
+1,150 MHz and wide tops release 1.6's. ``make handoff`` (98 s) wrote 22
+views for each speed grade and 24 for the derivative, with the speed
+grades' top LEF and bump list equal to release 1.2's (``psr_top.lef: OK``,
+``psr_top.bumps.tsv: OK`` for both), and ``make release-kept`` gave::
+
+    release_checksums: 24 of 24 files of the tile equal flow/release_1_4.sha256; passed
+
+``make record-reports REPORT_LAYOUT=final`` in the clone copied the stall
+and clock reports of the three builds into ``runs/``; those of the
+1,150 MHz grade and the derivative differ from release 1.6's only in the
+commit that they name.
+
+Figures of the 1,000 MHz grade
+------------------------------
+
+From the sign-off reports of the release run and ``make reports
+REPORT_LAYOUT=final`` (the other builds' figures are release 1.6's, in the
+run record "Release 1.6"):
+
+====================================== ===================== =====================
+figure                                 release 1.6           release 1.7
+====================================== ===================== =====================
+setup at SS, hold at FF, tile          +24.8, +5.4 ps        +24.8, +5.4 ps
+setup at SS, hold at FF, top           +27.1, +4.5 ps        +42.7, +2.9 ps
+flat, setup at SS, hold at FF          +23.5, +4.5 ps        +24.5, +5.3 ps
+stall, worst row, setup and hold       +326.9, +155.7 ps     +339.7, +157.6 ps
+clock insertion and skew, flat (SS)    457.4, 28.6 ps        454.1, 27.1 ps
+clock insertion and skew, flat (FF)    269.5, 20.5 ps        268.1, 20.2 ps
+static drop per rail, tile plus top    1.30% VDD, 1.35% VSS  1.30% VDD, 1.35% VSS
+workload power at TT, whole design     297.91 mW             297.92 mW
+top's own cells                        18.67 mW              18.68 mW
+placed cells, top                      18,378                18,198
+hold cells, input ports and elsewhere  2,155 and 86          2,048 and 19
+repeaters                              2,842                 2,845
+====================================== ===================== =====================
+
+The top's worst setup path at SS in sign-off runs from
+``u_counters.east_count[3]`` into ``u_counters.east_count[31]`` (+42.7 ps);
+the worst path from a scan input into a tile, ``scan_in[0]`` into tile 0,
+has +57.5 ps. In release 1.6 ``scan_in[10]`` into tile 10 had +27.1 ps and
+the counter path +45.4 ps. Why the scan input paths gained was not traced;
+they are routed anew in this layout.
 
 Not run or not covered
 ----------------------

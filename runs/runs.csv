@@ -47,3 +47,4 @@ release_fe01b01,psr_tile psr_top psr_tile_1150 psr_top_1150 psr_tile_wide psr_to
 top_1000_rel15,psr_top,"final, release 1.5 rebuilt at 2d1573f for comparison (2,002 input-port and 57 other hold cells)",--,0,--,0,--,--,release_1_7.rst
 top_1000_r3,psr_top,"final, scan chains ordered by clock leaf after the tree (2,207 input-port hold cells, over 2,171; 25 elsewhere)",+31.8 (flow),0,+5.1 (flow FF),0,--,--,release_1_7.rst
 top_1000_r4,psr_top,"final, and port budgets from the register nearest the mean on each stage's wires (sign-off PASS, own cells 18.68 mW; 2,048 input-port and 19 other hold cells)",+42.7 (sign-off),0,+2.9 (sign-off FF),0,0,--,release_1_7.rst
+release_a5b3070,psr_tile psr_top psr_tile_1150 psr_top_1150 psr_tile_wide psr_top_wide,"make signoff in a clean clone (6 of 6: three builds 11 of 11 each, every top and the wide tile with --release; make handoff for every build; make release-kept 24 of 24 tile files equal release 1.4's)",+42.7 (top) / +26.9 (top 1150) / +76.6 (top wide),0,+2.9 / +3.2 / +10.9 (tops FF; flat +5.3 / +4.8 / +5.6),0,0,--,release_1_7.rst
